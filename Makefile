@@ -1,0 +1,41 @@
+PYTHON ?= python3
+THREADS ?= 8
+CONFIG := signoff/qru.toml
+export TMPDIR := /tmp
+
+.PHONY: all test model cases units bench function early floorplan-check ci place signoff
+
+all: place
+
+# MODEL AND CASES
+model:
+	PYTHONPATH=model $(PYTHON) -m pytest -q tests/test_model.py
+
+cases:
+	PYTHONPATH=model $(PYTHON) -m qru_model.cases tests/cases
+
+# UNIT BENCHES
+units:
+	bash tests/units/run.sh
+
+test: model units
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+# PHYSICAL FLOW
+place:
+	$(MAKE) -C flow place THREADS=$(THREADS)
+
+early: place
+	signoff run $(CONFIG) -j $(THREADS) --early build/flow/3_3_place_detail.odb --out build/signoff/early
+
+floorplan-check: place
+	$(PYTHON) scripts/check_floorplan.py build/flow
+
+# CONTINUOUS INTEGRATION
+ci: test function place early floorplan-check

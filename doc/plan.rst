@@ -1,0 +1,522 @@
+Surgut-QRU plan
+===============
+
+Surgut-QRU is one QR tracker slice of the G.fast vectoring chip. It keeps
+the unitary factor Q and the upper-triangular factor R of 64 tone groups
+of an eight-port line set, and applies each rank-one correction (u, v)
+from the channel estimator with the Givens update, so that
+Q'*R' = Q*R + u*v^H. The chip never refactorizes. The block is one flat
+level, ``qru``, in IHP SG13G2 for 115 MHz at the slow corner
+(1.08 V, 125 C), with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The
+ports, messages and registers are given in the Surgut-QRU interface note.
+
+Storage
+-------
+
+Bank k (k = 0 to 7) is one SRAM and holds line k of every group at
+address ``group*8 + word``. Words 0 to 3 are row k of R (columns 0 to 7)
+and words 4 to 7 are column k of Q (rows 0 to 7). Entries below the
+diagonal of R are zero in every bank between operations.
+
+A rotation of lines k and k+1 works on the R words from floor(k/2) up,
+which are the only ones that can be non-zero, and on all four Q words.
+It therefore takes 16 - 2*floor(k/2) entry pairs, and a sweep of seven
+rotations takes 94 pairs.
+
+Arithmetic
+----------
+
+Entries are complex with 16-bit parts and 14 fraction bits (1.0 is
+0x4000). We use these rules throughout:
+
+- Products are exact. Sums of products are exact until the one rounding
+  step of each result.
+- Rounding is to nearest with ties toward plus infinity:
+  ``round(x, n) = (x + 2^(n-1)) >> n`` with an arithmetic shift. A shift
+  by zero or a negative amount is an exact left shift.
+- Saturation clamps each part to -32768 to 32767 and counts the entry once
+  in ``SATURATIONS`` if either part was clamped.
+
+The row operator acts on R words, with x in line k and y in line k+1:
+
+    x' = sat(round(c*x + s*y, 14))
+    y' = sat(round(c*y - conj(s)*x, 14))
+
+The column operator acts on Q words, because Q' = Q*G^H:
+
+    x' = sat(round(c*x + conj(s)*y, 14))
+    y' = sat(round(c*y - s*x, 14))
+
+Here c is real, from 0 to 0x4000, and s is complex.
+
+The projection gives w = Q^H*u, one entry for each line k:
+
+    w_k = sat(round(sum over i of conj(Q[i][k])*u_i, 14))
+
+with the eight products summed exactly before the one rounding.
+
+The correction adds alpha*v^H to row 0 after the first sweep, where alpha
+is the kept entry of the first sweep's angle 0:
+
+    H[0][j] = sat(R1[0][j] + round(alpha*conj(v_j), 14))
+
+R1 is row 0 as the first sweep left it. The product is rounded but not
+clamped, so only the sum saturates.
+
+Angle unit
+~~~~~~~~~~
+
+From the pair (a, b) whose entry b is to be zeroed, the angle unit gives
+c = abs(a)/r, s = (a/abs(a))*conj(b)/r and the kept entry
+k = r*a/abs(a), with r = sqrt(abs(a)^2 + abs(b)^2). The rotation then
+takes (a, b) to (k, 0). The special cases are fixed as follows:
+
+- b = 0 (this includes r = 0): c = 0x4000, s = 0 and k = a exactly, so an
+  update with u = 0 leaves Q and R unchanged.
+- a = 0 and b not 0: c = 0, s = conj(b)/abs(b) and k = abs(b), real.
+
+The unit works in integers. It first shifts both inputs left by a common
+amount so that the largest part has its top bit at bit 14. It then takes
+reciprocal square roots of abs(a)^2 and of r^2 from one table with linear
+interpolation, forms the unit phasor of a and conj(b)/r with 16 fraction
+bits, and multiplies them. The procedure below is normative, and the RTL
+matches it bit for bit. ``>>`` is an arithmetic shift and ``rnd(x, n)``
+is ``round(x, n)`` above.
+
+.. code-block:: python
+
+    TABLE[i] = round(2^20 / sqrt(i))        for i = 64 .. 256
+
+    def invsqrt(x):                         # x > 0
+        e = bitlen(x) - 32
+        if e is odd: e = e + 1
+        m = x >> e if e >= 0 else x << -e   # 2^30 <= m < 2^32
+        i = m >> 24
+        f = (m >> 12) & 0xFFF
+        g = TABLE[i] - (((TABLE[i] - TABLE[i+1]) * f + 2048) >> 12)
+        return g, e, m >> 16                # 1/sqrt(x) ~ g * 2^(-32 - e/2)
+
+    def angle(a, b):
+        if b == 0: return 0x4000, 0, a
+        L = max(0, 15 - bitlen(max(|ar|, |ai|, |br|, |bi|)))
+        ar, ai, br, bi = ar << L, ai << L, br << L, bi << L
+        p = ar^2 + ai^2
+        n = p + br^2 + bi^2
+        gn, en, mn = invsqrt(n)
+        yr = rnd(br * gn, 16 + en/2)        # conj(b)/r, 16 fraction bits
+        yi = rnd(-bi * gn, 16 + en/2)
+        r4 = rnd(mn * gn, 14 - en/2)        # r, 2 fraction bits
+        if p == 0:
+            c = 0
+            er, ei = 2^16, 0
+        else:
+            gp, ep, mp = invsqrt(p)
+            er = rnd(ar * gp, 16 + ep/2)    # a/abs(a), 16 fraction bits
+            ei = rnd(ai * gp, 16 + ep/2)
+            c = min(0x4000, rnd(((mp * gp) >> 16) * gn, 18 + (en - ep)/2))
+        s = (rnd(er*yr - ei*yi, 18), rnd(er*yi + ei*yr, 18))
+        k = (sat(rnd(er * r4, 18 + L)), sat(rnd(ei * r4, 18 + L)))
+        return c, s, k
+
+Over 200,000 random pairs spread over four decades of magnitude, c and s
+are within 1.5 LSB of the exact values and c^2 + abs(s)^2 is within
+3 LSB of 1.0. The reference model in ``model/`` holds the same procedure.
+
+Update
+------
+
+An update of group g computes, with A = Q*R:
+
+1. The projection w = Q^H*u.
+2. The first sweep, rotations k = 6 down to 0. Rotation k takes its angle
+   from (w_k, k_(k+1)), where k_(k+1) is the kept entry of the previous
+   angle and k_7 = w_7, and applies it to lines k and k+1. R becomes upper
+   Hessenberg, and the kept entry of angle 0 is alpha.
+3. The correction, H[0][j] as above.
+4. The second sweep, rotations k = 0 up to 6. Rotation k takes its angle
+   from (H[k][k], H[k+1][k]) as the previous rotation left them, applies
+   it to lines k and k+1, and writes H[k+1][k] as an exact zero.
+
+Entries of R that a first-sweep rotation needs, but that no earlier
+rotation of the sweep produced, are fed as zero words instead of being
+read. All of them are below the diagonal and zero in the bank.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The rotator takes one entry pair per cycle in the two sweeps, and two
+complex products per cycle in the projection and the correction. An update
+then costs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - rotator cycles
+   * - projection, bank 7 first, so that the first sweep's angle chain runs
+       under it
+     - 32
+   * - first sweep
+     - 94
+   * - correction, eight complex products
+     - 4
+   * - second sweep
+     - 94
+   * - waits for second-sweep angles (14 minus the previous rotation's
+       length, where positive, for rotations 5 and 6)
+     - 4
+   * - pipeline fill and drain not hidden behind the next update
+     - 12 or less
+   * - total
+     - 240 or less, against 256
+
+Each bank is read during one rotation and written during the next, so its
+single port is not shared inside a sweep. A rotation reads one line from
+its bank and takes the other from the previous rotation through the
+forwarding buffer. Between updates of different groups the next projection
+overlaps the last writes of the previous update. The scoreboard gives the
+bank port to the write, and the projection reads the banks in an order
+that avoids those still being written. An update of the same group waits
+until the scoreboard shows its words written.
+
+Read-rotate-write loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E1
+     - SRAM samples the read address
+   * - E2
+     - read data in the bank port register, with nothing between A_DOUT
+       and it
+   * - E3
+     - rotator input register, after a full cycle on the read bus
+   * - E4, E5
+     - multiplier stages
+   * - E6
+     - combine, round and saturate, first pair of the word
+   * - E7
+     - word assembled in the write register beside the rotator, second
+       pair; forwarded to the next rotation from here
+   * - E8
+     - SRAM samples the write, after a full cycle on the write bus
+
+A word goes from its read to its write in 7 cycles, against the limit of
+8. The spare cycle is kept for a register on the write bus. If it is
+added, rotation 6 would write on the cycles of its own reads, and the
+sequencer would then delay rotation 6's last read by one cycle.
+
+The rotator has exactly ten multipliers (``MULTIPLIERS`` = 10). c*x and
+c*y take two each and the two complex products three each. Five
+multipliers would need four cycles for a word pair and a 9-cycle loop,
+which the loop limit does not allow, so the parameter takes no other
+value.
+
+Unit contracts
+--------------
+
+Every unit runs on ``core_clk`` except the register file's AXI4-Lite side.
+Internal resets are active low, asserted and released at a clock edge.
+Control registers are reset; datapath registers are not.
+
+The package ``qru_pkg`` holds the shared constants and codes. In the
+tables "edge n" is the rising edge at which inputs are sampled.
+
+``qru_angle`` accepts a pair on any edge and gives its result as
+registers updated 8 edges later (``ANGLE_LATENCY`` = 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``in_valid``, ``in_a``, ``in_b``
+     - 1, 32, 32
+     - pair (a, b), sampled at edge n
+   * - ``out_valid``, ``out_c``, ``out_s``, ``out_kept``
+     - 1, 16, 32, 32
+     - result, valid after edge n+8
+   * - ``out_saturated``
+     - 1
+     - the kept entry was clamped
+
+``qru_rotator`` accepts one operation on any edge and gives its result
+after edge n+3 (``ROTATOR_LATENCY`` = 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``in_valid``, ``in_mode``
+     - 1, 2
+     - ``MODE_ROW``, ``MODE_COLUMN``, ``MODE_PROJECT``, ``MODE_CORRECT``
+   * - ``in_x``, ``in_y``
+     - 32 each
+     - line k and line k+1 entries, or the two Q entries of a projection
+       word, or the two v entries of a correction
+   * - ``in_c``, ``in_s``
+     - 16, 32
+     - the angle; ``in_s`` carries alpha in the correction
+   * - ``in_u0``, ``in_u1``
+     - 32 each
+     - the two u entries that meet the projection word
+   * - ``in_first``, ``in_last``
+     - 1 each
+     - first and last word of a projection sum
+   * - ``out_valid``, ``out_x``, ``out_y``
+     - 1, 36, 36
+     - results with 18-bit parts; saturated to 16 bits, sign extended,
+       except in the correction, where they are rounded products
+   * - ``out_saturated``
+     - 2
+     - number of entries clamped in this result
+
+In ``MODE_PROJECT`` the rotator adds conj(x)*u0 + conj(y)*u1 to an
+accumulator that ``in_first`` clears, and gives ``out_valid`` and w_k in
+``out_x`` only for the word with ``in_last``. In ``MODE_CORRECT`` it gives
+alpha*conj(x) and alpha*conj(y).
+
+``qru_input`` parses the ``est_`` port, fills two correction buffers in
+turn and offers operations to the sequencer in arrival order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``op_valid``, ``op_load``, ``op_group``, ``op_buffer``
+     - out
+     - head operation; a correction is offered once its eight words are in
+       buffer ``op_buffer``, a load as soon as its header is taken
+   * - ``op_take``
+     - in
+     - one-cycle pulse: the sequencer starts the head operation
+   * - ``op_release``, ``op_release_buffer``
+     - in
+     - one-cycle pulse: the correction buffer is free again
+   * - ``uv_buffer``, ``uv_word``, ``uv_data``
+     - in, in, out
+     - read port: word 0 to 3 is u, 4 to 7 is v, data in the same cycle
+   * - ``load_valid``, ``load_index``, ``load_data``
+     - out
+     - load body word and its index 0 to 63, after ``op_take`` of a load
+   * - ``load_abort``
+     - out
+     - one-cycle pulse: the load was abandoned
+   * - ``load_ready``
+     - in
+     - the core takes a load word in every cycle with ``load_valid``
+       while this is high
+   * - ``ev_dropped_words``, ``ev_bad_header``
+     - out
+     - event counts for this cycle
+
+``qru_output`` queues up to 64 words with their addresses for the ``pre_``
+port. It takes up to two words a cycle on ``push0`` and ``push1`` and
+reports ``count``, the number of words it holds. ``pre_ready`` enters a
+register first. The sequencer starts an operation only when the queue
+has room for all the words of that operation and of those still in
+flight.
+
+``qru_regfile`` holds the registers on ``cfg_clk`` and the event
+accumulators on ``core_clk``. It gives ``hold`` as a level and ``step`` as
+a ``cfg_clk`` register that is high for one ``cfg_clk`` cycle; the core
+takes ``step`` only in a cycle with ``cfg_phase`` high, so it acts once.
+Events arrive as counts per core cycle (``ev_update``, ``ev_load``,
+``ev_dropped_correction``, ``ev_dropped_words``, ``ev_bad_header``,
+``ev_saturations``), are added to held counts, and the counts are moved
+into the counters at each ``cfg_clk`` edge. ``busy``, ``output_pending``
+and the 64 loaded bits come straight from the core.
+
+``qru_clock`` holds the divider, the clock gate that makes ``cfg_clk``,
+``cfg_phase`` and the two reset synchronisers, with their bypass in test
+mode.
+
+``qru_sequencer``, ``qru_xbar`` and the eight ``qru_bank`` instances form
+the core. The sequencer runs the schedule above, keeps the scoreboard and
+the loaded map, and drives bank addresses. The crossbar carries the even
+and odd read and write buses, the forwarding buffer, the zero-word feed,
+the correction add, the load path and the output taps. Each ``qru_bank``
+holds a ``qru_sram`` around the SRAM, with A_DLY tied to 1 and the BIST
+inputs held off, and the registers that face the SRAM pins.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` comes from port ``clk`` at 8.696 ns. ``cfg_clk`` is made in
+``u_clock`` by a clock gate whose enable is a toggle register, so it has
+edges 1, 2 and 5 of ``core_clk`` and a period of 17.392 ns. The toggle
+register's output is ``cfg_phase``. Paths between the two clocks are
+synchronous and timed as ordinary paths.
+
+``rst_n`` and ``axi_aresetn`` each pass through a two-stage synchroniser
+on ``core_clk``. The synchronisers assert and release each domain's
+internal reset at a clock edge, so ports, SRAM pins and crossing
+registers change only at edges. The configuration reset is released in a
+cycle with ``cfg_phase`` high. The divider toggle is cleared while both
+synchronised resets are asserted, so a reset of one domain alone leaves
+``cfg_clk`` running. Each reset must be held for 8 ``clk`` cycles: two
+for the synchroniser, one for the phase alignment of the configuration
+reset, and the rest as margin for the estimator and AXI4-Lite masters,
+which see the ready outputs fall within three cycles.
+
+Modes:
+
+- ``func``: ``core_clk`` at 8.696 ns and ``cfg_clk`` at 17.392 ns, with
+  ``scan_en`` and ``test_mode`` at 0.
+- ``shift``: ``clk`` at 50 ns (20 MHz) with ``scan_en`` and ``test_mode``
+  at 1. Every clock gate is open, the divider's gate passes ``clk``, and
+  the reset ports bypass the synchronisers.
+
+Full scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
+balanced and stitched by placement along the strip. The scan ports stand
+in the RTL with the outputs tied low and are rewired by the flow. The
+SRAMs are not scanned.
+
+Floorplan
+---------
+
+The die is a strip with an aspect ratio of 3.5:1 between the estimator on
+the north long edge and the precoder on the south long edge. The control
+port, the clock and the test ports enter on the west short edge.
+
+We size the core from the utilisation target of 52%, defined as the area
+of the routed design's standard cells (after scan, clock tree and repair,
+without fill) plus the eight SRAMs, over the core area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - eight SRAMs, 784.48 x 191.34 um each
+     - 1.201 mm2
+   * - standard cells at synthesis, estimate
+     - 0.75 mm2
+   * - growth through scan, clock tree and repair, about one third
+     - 0.25 mm2
+   * - total at 52%
+     - 4.23 mm2 of core
+
+A 3.5:1 core of 4.23 mm2 is about 3,850 um by 1,100 um. The outline is
+derived again at RTL freeze from the routed cell area of the first full
+pass, and then fixed.
+
+.. code-block:: text
+
+                     north edge: est_ pins over the corridor
+     +------------+------------+----------+------------+------------+
+     | bank 0 R0  | bank 2 R0  |  input   | bank 4 R0  | bank 6 R0  |
+     +------------+------------+          +------------+------------+
+     | ports 0      ports 2      rotator    ports 4      ports 6    |
+    W| regfile                   angle                              |
+     | ports 1      ports 3      sequencer  ports 5      ports 7    |
+     +------------+------------+          +------------+------------+
+     | bank 1 MX  | bank 3 MX  |  output  | bank 5 MX  | bank 7 MX  |
+     +------------+------------+----------+------------+------------+
+                     south edge: pre_ pins under the corridor
+
+- The even banks form the north row, flush with the core's north edge, in
+  orientation R0, so their pins on the lower edge face the band. The odd
+  banks form the south row in MX, flush with the south edge.
+- The corridor between banks 2/3 and 4/5 runs the full height and is at
+  least 250 um wide. It carries the path from input to output and leaves a
+  column free of SRAMs for the chip's reserved Metal4 tracks.
+- The rotator and the angle unit spread from the corridor into the band,
+  so the farthest SRAM pin is up to 2.4 mm from the rotator's registers.
+- Each bank port lies along its SRAM's pin edge, inside the reach of the
+  30 um halo. The register file sits at the west end of the band.
+
+With a core height of 1,100 um the two SRAM rows and their halos leave a
+band of about 660 um for the logic.
+
+Manufacturability rules
+-----------------------
+
+A flow script applies the chip's rules from the installed kit at build
+time. They only remove layers, tracks or sites, so the kit's DRC and LVS
+decks apply unchanged.
+
+- Clock nets from the root down to the level above the leaf buffers route
+  on Metal4 and Metal5, apart from pin access.
+- One site of padding sits left and right of every flop, clock gate and
+  cell with five or more signal pins. The padded masters are listed from
+  the Liberty by query, and the padding is set before every legalisation.
+- Every fourth Metal4 track outside the SRAMs and their halos stays free
+  for the chip's routes between the two neighbours.
+- TopMetal2 belongs to the chip, so signals and the grid use Metal1 to
+  TopMetal1.
+
+Three reports on the final layout show the result: no clock trunk segment
+off Metal4 and Metal5 apart from pin access, no block shape on a reserved
+track, and padding on every listed cell. The LEF abstract leaves the
+reserved tracks free of obstruction.
+
+Power grid
+----------
+
+- Metal1 followpins on every row.
+- TopMetal1 vertical straps, which are the block's supply pins.
+- Metal5 horizontal straps over each SRAM, joining its VDD!, VDDARRAY! and
+  VSS! pins on Metal4.
+- Via stacks are placed so that their Metal4 shapes miss the reserved
+  tracks. Nothing is drawn on TopMetal2.
+
+The static IR drop limit is 3% of the supply on each rail. The analysis is
+fed at the crossings of the chip's TopMetal2 straps with the block's
+TopMetal1 straps, at the pitch stated in the integration notes.
+
+Clock structure
+---------------
+
+From the west pin an unloaded feed on Metal5 runs to the centre of the
+band, where the tree splits into balanced west and east spines on Metal5
+with Metal4 taps. Every clock net above the leaf buffers is on Metal4 and
+Metal5. Leaf clusters hold at most 8 sinks, which is the kit's fanout
+limit. The SRAM clock pins hang on the register tree. Skew within
+``core_clk`` must be at most 0.6 ns.
+
+Timing budgets
+--------------
+
+The budgets are at the slow corner, with 8.436 ns of the 8.696 ns period
+left after the setup uncertainty of 0.26 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read to the bank port register
+     - 6.5 ns access, about 1.5 ns for wire and setup
+   * - read bus and write bus along the strip
+     - one cycle each, up to 2.4 mm with repeaters
+   * - SRAM input hold
+     - A_ADDR needs 0.7 to 0.85 ns and A_DIN 0.9 to 1.05 ns even at the
+       slow corner, so each bank port carries delay cells on those pins
+   * - rotator stage
+     - partial products and reduction, then carry-propagate add, then
+       combine and round
+   * - ``est_`` inputs and ``est_ready``
+     - 3.5 ns outside, registers in ``u_input`` near the north pins
+   * - ``pre_`` outputs and ``pre_ready``
+     - 4.3 ns outside, registers near the south pins, ``pre_ready`` into a
+       skid register
+   * - AXI4-Lite and ``cfg_irq``
+     - 7.0 ns outside of 17.392 ns, about 10 ns inside
+   * - ``cfg_phase``
+     - 7.0 ns outside on ``core_clk``, which leaves 1.4 ns from the mean
+       clock arrival for the register and the output buffer at the west
+       edge
+
+Port budgets count from the mean clock arrival at the registers. There are
+no multicycle paths. The reset inputs are bounded by ``set_max_delay`` with
+the hold check removed, because they enter synchronisers. The block is one
+flat level, so sign-off's timing is already flat timing.
