@@ -122,6 +122,40 @@ Over 200,000 random pairs spread over four decades of magnitude, c and s
 are within 1.5 LSB of the exact values and c^2 + abs(s)^2 is within
 3 LSB of 1.0. The reference model in ``model/`` holds the same procedure.
 
+Accuracy
+~~~~~~~~
+
+These figures are from the model's tests (``tests/test_model.py``), with
+random data inside the scaling bound, 200 updates on 5 groups. An LSB is
+2^-14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - bound held by the tests
+   * - integer against floating-point update on the same inputs
+     - 4.5 LSB
+     - 6 LSB
+   * - one update, abs(Q'R' - (QR + uv^H))
+     - 13.6 LSB
+     - 20 LSB
+   * - accumulated, abs(Q'R' - A) against a floating-point track
+     - 23.0 LSB
+     - 32 LSB
+   * - abs(Q^H Q - I)
+     - 32.5 LSB
+     - 48 LSB
+
+R stays exactly upper triangular and every stored word below the diagonal
+stays exactly zero. Q drifts from unitary as updates of one group add up:
+abs(Q^H Q - I) is 30, 130 and 287 LSB after 100, 400 and 1,000 updates.
+Removing the table's interpolation bias moved c^2 + abs(s)^2 closer to 1.0
+on average but did not slow the drift in a 400-update run, so its cause is
+still open. Until it is found, the estimator must reload a group's factors
+before about 400 updates of that group.
+
 Update
 ------
 
@@ -145,39 +179,47 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The rotator takes one entry pair per cycle in the two sweeps, and two
-complex products per cycle in the projection and the correction. An update
-then costs:
+complex products per cycle in the projection and the correction. The
+schedule below is what the sequencer runs; the cycles are rotator input
+cycles at steady state, with back-to-back updates of different groups.
 
 .. list-table::
    :header-rows: 1
 
    * - phase
-     - rotator cycles
-   * - projection, bank 7 first, so that the first sweep's angle chain runs
-       under it
+     - cycles
+   * - projection, lines in the order 0, 1, 2, 7, 6, 5, 4, 3
      - 32
-   * - first sweep
-     - 94
-   * - correction, eight complex products
+   * - first sweep, rotations 6 to 1
+     - 80
+   * - correction, eight complex products, between rotations 1 and 0
      - 4
+   * - first sweep, rotation 0, with the products added to row 0 as it
+       leaves the rotator
+     - 16
    * - second sweep
      - 94
-   * - waits for second-sweep angles (14 minus the previous rotation's
-       length, where positive, for rotations 5 and 6)
-     - 4
-   * - pipeline fill and drain not hidden behind the next update
-     - 12 or less
+   * - waits for second-sweep angles, 2 before rotation 5 and 1 before
+       rotation 6
+     - 3
+   * - fill and drain not hidden behind the next update
+     - 0
    * - total
-     - 240 or less, against 256
+     - 227, against 256
 
-Each bank is read during one rotation and written during the next, so its
-single port is not shared inside a sweep. A rotation reads one line from
-its bank and takes the other from the previous rotation through the
-forwarding buffer. Between updates of different groups the next projection
-overlaps the last writes of the previous update. The scoreboard gives the
-bank port to the write, and the projection reads the banks in an order
-that avoids those still being written. An update of the same group waits
-until the scoreboard shows its words written.
+The first-sweep angle chain (seven angles of 8 cycles) runs under the
+projection and the early rotations. The projection order puts lines 7 and
+6 early enough for angle 6, and late enough that the previous update,
+which writes banks 6 and 7 last, has finished with them. The scoreboard is
+therefore static: every read of a bank comes after the previous update's
+last write to it, for the same group as for any other, and an assertion in
+the RTL checks that no bank sees a read and a write in one cycle. Each bank
+is read on one parity of cycles and written on the other, because the loop
+is an odd number of cycles. A rotation reads one line from its bank and
+takes the other from the previous rotation through the forwarding buffer,
+except first-sweep rotation 6, which reads both banks 6 and 7. Odd
+second-sweep rotations write the zeroed word of line k+1 into the bank
+they read.
 
 Read-rotate-write loop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -225,8 +267,10 @@ Control registers are reset; datapath registers are not.
 The package ``qru_pkg`` holds the shared constants and codes. In the
 tables "edge n" is the rising edge at which inputs are sampled.
 
-``qru_angle`` accepts a pair on any edge and gives its result as
-registers updated 8 edges later (``ANGLE_LATENCY`` = 8).
+``qru_angle`` accepts a pair at most once every 8 edges and gives its
+result as registers updated 8 edges later (``ANGLE_LATENCY`` = 8). It
+shares a few multipliers over those 8 cycles, because the sequencer asks
+for angles at least 10 cycles apart.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,57 @@
+Integration notes
+=================
+
+The slice ``qru`` is a hard block that the chip places four times, one
+for each quarter of the 256 tone groups. These notes give what the chip
+team needs around it. The ports, messages and registers are in the
+Surgut-QRU interface note, and the structure in the Surgut-QRU plan.
+
+Placement in the chip
+---------------------
+
+- The block is a strip with an aspect ratio of 3.5:1. The estimator
+  abuts the north long edge and the precoder the south long edge.
+- ``est_`` pins are on the north edge and ``pre_`` pins on the south edge,
+  both over the central corridor. AXI4-Lite, ``cfg_``, the clock, the
+  resets and the test ports are on the west short edge.
+- Every fourth Metal4 track outside the SRAMs and their 30 um halos is
+  free of block shapes, for the chip's routes between the two neighbours.
+  The reserved tracks are listed by the flow in
+  ``build/flow/reports/reserved_tracks.txt``.
+- TopMetal2 belongs to the chip. The block draws nothing on it.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 vertical straps, VDD and VSS.
+The chip's TopMetal2 straps cross them and feed the block at the
+crossings. The block's share of the static IR drop is 3% of the supply on
+each rail, measured with the feed at those crossings.
+
+Clocks and resets
+-----------------
+
+``clk`` is the only clock input, at 115 MHz. ``cfg_clk`` is made inside
+and is synchronous to it. A master of the control port on ``clk`` uses
+``cfg_phase`` as its clock enable. Each reset must be held low for at
+least 8 ``clk`` cycles with ``clk`` running.
+
+In scan shift (``scan_en`` and ``test_mode`` high, ``clk`` at 20 MHz)
+every clock gate is open and the resets bypass their synchronisers. There
+are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. The SRAMs are
+not scanned.
+
+Estimator duties
+----------------
+
+- Keep every correction inside the scaling bound of the interface note.
+- Reload a group's factors before about 400 updates of that group, because
+  Q drifts slowly from unitary (see the plan's section Accuracy).
+- Reload every group after a core reset, which clears the loaded map.
+
+Views
+-----
+
+The hand-off views (GDS, LEF abstract with the reserved tracks free,
+Liberty at the slow and fast corners, netlist, SPEF and SDC) are not built
+yet. The SDC for each mode is in ``constraints/``.

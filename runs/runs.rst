@@ -1,0 +1,173 @@
+Runs
+====
+
+Every run is the flow of ``flow/Makefile`` on 8 threads, at the slow corner
+with 5% OCV and the 0.26 ns setup uncertainty, ideal clocks and placement
+parasitics. No run has reached global routing, so overflow and DRC are not
+measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - synthesised cells
+     - cell area at synthesis (mm2)
+   * - place-1
+     - detailed placement
+     - -0.600
+     - -15.42
+     - -0.329
+     - not routed
+     - not routed
+     - 134,963
+     - 1.816
+   * - place-2
+     - detailed placement
+     - +0.050
+     - 0.000
+     - -0.331
+     - not routed
+     - not routed
+     - 76,618
+     - 1.150
+   * - place-3
+     - detailed placement
+     - +0.057
+     - 0.000
+     - -0.344
+     - not routed
+     - not routed
+     - 75,084
+     - 1.137
+
+Hold is left for the hold repair after the clock tree. Most of the hold
+misses are at the SRAM inputs, as the plan's timing budgets expect.
+
+place-1: first pass on the full RTL
+-----------------------------------
+
+The first synthesis gave 134,963 cells, of which 74,041 were in the angle
+unit (37,300 of them buffers). The angle unit was fully pipelined, with 19
+multiplications per pair in their own multipliers, and accepted a pair in
+every cycle. The placed timing missed by 0.60 ns, and the worst paths were
+all in the angle unit's last stage:
+
+.. code-block:: text
+
+   setup WNS    -0.600 ns
+   setup TNS   -15.415 ns
+     -0.600  u_angle.y_imag_6[5]_reg/Q   u_angle.sine_imag_sum_7[31]_reg/D
+     -0.416  u_rotator.s_0[5]_reg/Q      u_rotator.carry_y_real_1[26]_reg/D
+     -0.300  est_valid                   u_input.ev_dropped_words[6]_reg/D
+     -0.237  u_bank_7.u_sram.u_macro/A_DOUT[46]   u_bank_7.port_data[46]_reg/D
+
+The sequencer never asks for angles closer than 10 cycles apart: an
+assertion added to the core's unit bench measured a minimum gap of 10 over
+all its cases. The first-sweep angles form a chain, and each second-sweep
+angle waits for a rotation's output. So the unit was rebuilt to accept a
+pair every 8 cycles, with a few shared multipliers scheduled over its 8
+cycles of latency, with the same results bit for bit and the same latency.
+
+place-2 and place-3: shared-multiplier angle unit
+-------------------------------------------------
+
+The angle unit fell to about 14,000 cells and 0.15 mm2, and the design to
+75,000 cells. Repair after global placement and after legalisation closed
+setup at placement:
+
+.. code-block:: text
+
+   setup WNS     0.057 ns
+   setup TNS     0.000 ns
+   hold WNS     -0.344 ns
+
+The worst paths are now the SRAM read path of bank 7 (A_DOUT to the port
+register), the sequencer's operand path into the angle unit, and the
+rotator's first stage. Utilisation at placement is 52.3%, with a core of
+4128.00 by 1179.36 um (3.50:1) and a die of 4148.16 by 1202.04 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells at place-3
+     - registers
+     - area (um2)
+   * - u_rotator
+     - 30,248
+     - 673
+     - 354,587
+   * - u_output
+     - 14,469
+     - 5,039
+     - 337,475
+   * - u_angle
+     - 14,034
+     - 467
+     - 149,903
+   * - u_xbar
+     - 6,553
+     - 1,344
+     - 112,637
+   * - u_input
+     - 3,876
+     - 1,215
+     - 82,260
+   * - u_regfile
+     - 2,291
+     - 278
+     - 31,815
+   * - u_sequencer
+     - 1,501
+     - 327
+     - 25,978
+   * - u_bank_0 to u_bank_7, each
+     - 261
+     - 78
+     - 5,207
+   * - total
+     - 75,084
+     - 9,974
+     - 1,136,833
+
+Without ABC's buffers the design has 65,132 cells in 0.996 mm2, about
+twice the estimate of 32,000 cells. ``MULTIPLIERS`` stays at 10, because
+five multipliers would break the 8-cycle loop. The largest remaining items
+are the rotator and the 64-word output queue, which is 5,039 flops. Every
+flop of the kit has a reset pin, so flops without a reset each get a tie
+cell, and scan, ties and repair already add 35% by placement, against the
+plan's one third for the whole flow. The outline at RTL freeze must allow
+for that.
+
+Testbench, coverage and mutants
+-------------------------------
+
+``signoff run --only lock,design,bench`` passes all twelve runs in 34 s,
+and the workload gives ``bench_update_cycles = 227``. Coverage passes. The
+mutants check passes, with three survivors:
+
+- ``u_input.fill_buffer`` never reset. After a core reset the parser may
+  fill either correction buffer first, and both are emptied by the reset,
+  so the choice is not seen at any port.
+- A constant bit in a Booth row of the first angle unit. That unit has been
+  replaced, and the survivor is to be drawn again on the new one.
+- The zero-word condition in the sequencer for odd second-sweep rotations.
+  The word it guards holds entries below the diagonal, which are never
+  sent on the ``pre_`` port and are overwritten by the next first sweep
+  before they are read, so no port shows the mutant. An RTL assertion that
+  checks bank writes below the diagonal would catch it and is not yet
+  written.
+
+Not run
+-------
+
+Clock tree, routing, GDS, gate-level simulation, equivalence, crossings,
+power, IR drop, DRC and LVS are not run yet, nor the project's own checks
+of skew, routed utilisation, the loop on the netlist, scan shift, the
+four-state reset simulation, the three rule reports and TopMetal2.
