@@ -267,10 +267,12 @@ Control registers are reset; datapath registers are not.
 The package ``qru_pkg`` holds the shared constants and codes. In the
 tables "edge n" is the rising edge at which inputs are sampled.
 
-``qru_angle`` accepts a pair at most once every 8 edges and gives its
-result as registers updated 8 edges later (``ANGLE_LATENCY`` = 8). It
-shares a few multipliers over those 8 cycles, because the sequencer asks
-for angles at least 10 cycles apart.
+``qru_angle`` accepts a pair on an edge at least 8 cycles after the
+previous pair, which an assertion checks, and gives its result as
+registers updated 8 edges later (``ANGLE_LATENCY`` = 8). The results hold
+until the next one, and ``out_saturated`` is high only with
+``out_valid``. The unit runs the procedure on three shared multipliers,
+because the sequencer asks for angles at least 10 cycles apart.
 
 .. list-table::
    :header-rows: 1

@@ -405,7 +405,7 @@ module qru_rotator #(
   assign rounded_y_real = 24'((result_y_real >>> (qru_pkg::FRACTION_BITS - 1)) + 1) >>> 1;
   assign rounded_y_imag = 24'((result_y_imag >>> (qru_pkg::FRACTION_BITS - 1)) + 1) >>> 1;
 
-  // The correction keeps the 18-bit product and counts nothing.
+  // A correction product is only limited to 18 bits and is not counted.
   always_comb begin
     limited_x_real = limit(rounded_x_real, correct_2);
     limited_x_imag = limit(rounded_x_imag, correct_2);

@@ -4,7 +4,8 @@ cd "$(dirname "$0")/../.."
 
 BUILD=${BUILD:-build/datapath/units}
 SEED=${SEED:-1}
-ANGLE_PAIRS=${ANGLE_PAIRS:-25000}
+ANGLE_PAIRS=${ANGLE_PAIRS:-20000}
+ANGLE_FULL_PAIRS=${ANGLE_FULL_PAIRS:-5000}
 ROTATOR_OPERATIONS=${ROTATOR_OPERATIONS:-24000}
 mkdir -p "$BUILD"
 
@@ -14,6 +15,19 @@ verilator --quiet --lint-only -Wall tests/units/datapath.vlt rtl/qru_pkg.sv rtl/
 
 # VECTORS
 PYTHONPATH=model python3 -m qru_model.vectors angle "$ANGLE_PAIRS" "$SEED" > "$BUILD/angle.hex"
+# Full-range angle pairs, every part uniform over 16 bits
+PYTHONPATH=model python3 - "$ANGLE_FULL_PAIRS" "$SEED" >> "$BUILD/angle.hex" <<'PYTHON'
+import random
+import sys
+
+from qru_model import vectors
+
+rng = random.Random(int(sys.argv[2]))
+for _ in range(int(sys.argv[1])):
+    a = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+    b = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+    print(vectors.angle_line(a, b))
+PYTHON
 PYTHONPATH=model python3 -m qru_model.vectors rotator "$ROTATOR_OPERATIONS" "$SEED" > "$BUILD/rotator.hex"
 
 # BENCHES
