@@ -17,6 +17,8 @@ cases:
 # UNIT BENCHES
 units:
 	bash tests/units/run.sh
+	bash tests/units/periph_run.sh
+	bash tests/units/core_run.sh
 
 test: model units
 
@@ -25,7 +27,7 @@ bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # PHYSICAL FLOW
 place:

@@ -27,26 +27,27 @@ First review
      - serious
      - The angle unit returns the complex kept entry, and the first
        sweep's chain passes it on. The correction multiplies it by conj(v).
-     - model test ``test_r1_kept_phase``; bench ``phases``
+     - model test ``test_r1_phase_of_kept_entry``; bench ``phases``
    * - R2
      - Q words need Q*G^H. With the row operator, c = 0.6 and s = 0.8j
        break the product QR.
      - serious
      - The rotator applies the column operator to Q words.
-     - model test ``test_r2_complex_sine``; bench ``phases``
+     - model test ``test_r2_complex_s``; bench ``phases``
    * - R3
      - Fill-in below the diagonal stays in the banks, and the next update
        of the group reads it.
      - serious
      - The first sweep feeds zero words that no earlier rotation made, and
        the second sweep writes the zeroed entry as an exact zero.
-     - model test ``test_r3_zero_words``; bench ``same_group``
+     - model test ``test_r3_repeated_updates_keep_zero_words``; bench ``same_group``
    * - R4
      - The cycle limit is 2560/M, but every M below 10 ran at one pair per
        two cycles.
      - serious
-     - ``MULTIPLIERS`` is 10 only (see S6).
-     - bench ``workload`` (``update_cycles``)
+     - ``MULTIPLIERS`` is 10 only (see S6), and the schedule takes 227
+       cycles.
+     - bench ``workload`` (``update_cycles`` = 227)
    * - R5
      - An asynchronous reset reaches ports and SRAM pins mid-cycle.
      - serious
@@ -73,7 +74,7 @@ First review
      - The interface bounds every column norm of A before and after the
        correction (and the norm of u, see S1), and clamped entries are
        counted.
-     - model test ``test_r8_saturation``; bench ``saturation``
+     - model test ``test_r8_full_scale_in_bound`` and ``test_r8_beyond_bound_counts``; bench ``saturation``
    * - R9
      - The configuration reset could not be released while the core stays
        in reset.
@@ -98,8 +99,10 @@ First review
      - The next projection reads banks that the previous update still
        writes.
      - minor
-     - The scoreboard gives the port to the write and the projection order
-       avoids those banks.
+     - The projection order (lines 0, 1, 2, 7, 6, 5, 4, 3) reads every bank
+       after the previous update's last write to it, so the scoreboard is
+       static, and an RTL assertion checks that no bank sees a read and a
+       write in one cycle.
      - bench ``workload``
    * - R13
      - A register on the write bus puts rotation 6's writes on its reads.
@@ -142,8 +145,10 @@ Second review
        full scale into one kept entry, which saturates.
      - serious
      - The interface also bounds the norm of u and each entry of v, and the
-       correction saturates only after the add to row 0.
-     - model test ``test_s1_u_bound``; bench ``saturation``
+       correction saturates only after the add to row 0. With 14 fraction
+       bits the example's kept entry of 1.414 still fits; u = 0.75 in every
+       entry (norm 2.12) clamps and is counted.
+     - model test ``test_u_outside_bound``; bench ``saturation``
    * - S2
      - An abandoned reload leaves the group marked as loaded with mixed
        factors.
@@ -156,12 +161,12 @@ Second review
      - serious
      - 14 fraction bits for every entry, so 1.0 is 0x4000, and c = 0x4000
        exactly when b = 0.
-     - model test ``test_s3_identity_holds``
+     - model test ``test_zero_u_is_identity``
    * - S4
      - The angle is undefined for a = 0 and b not 0.
      - minor
      - c = 0, s = conj(b)/abs(b) and the kept entry abs(b).
-     - model test ``test_s4_zero_pivot``; bench ``phases``
+     - model test ``test_zero_a_in_both_sweeps``; bench ``phases``
    * - S5
      - ``cfg_phase`` would have 1.4 ns for clock insertion, register and
        output buffer.

@@ -45,6 +45,15 @@ measured yet.
      - not routed
      - 75,084
      - 1.137
+   * - place-4
+     - detailed placement
+     - +0.067
+     - 0.000
+     - -0.330
+     - not routed
+     - not routed
+     - 75,312
+     - 1.146
 
 Hold is left for the hold repair after the clock tree. Most of the hold
 misses are at the SRAM inputs, as the plan's timing budgets expect.
@@ -145,24 +154,48 @@ cell, and scan, ties and repair already add 35% by placement, against the
 plan's one third for the whole flow. The outline at RTL freeze must allow
 for that.
 
+place-4: the final angle unit, from a clean clone
+-------------------------------------------------
+
+place-4 is the flow as ``.ci/run`` runs it, in a fresh clone of the
+repository, with the angle unit on three shared multipliers (14,385 cells
+in the flow's synthesis). It took 10.7 minutes, 7.5 of them in global
+placement, and the whole of ``.ci/run`` took 25 minutes.
+
+.. code-block:: text
+
+   setup WNS     0.067 ns
+   setup TNS     0.000 ns
+   hold WNS     -0.330 ns
+   PASS  utilisation  52.2% of the core (cells 1340733 um2, SRAMs 1200819 um2)
+   FLOORPLAN PASS: 35 of 35 checks hold
+
+``signoff run --early`` on this database passes sdc, constrained and
+exceptions in both modes.
+
 Testbench, coverage and mutants
 -------------------------------
 
 ``signoff run --only lock,design,bench`` passes all twelve runs in 34 s,
 and the workload gives ``bench_update_cycles = 227``. Coverage passes. The
-mutants check passes, with three survivors:
+mutants check passes. The latest draw, on the present RTL, has two survivors:
 
 - ``u_input.fill_buffer`` never reset. After a core reset the parser may
   fill either correction buffer first, and both are emptied by the reset,
   so the choice is not seen at any port.
-- A constant bit in a Booth row of the first angle unit. That unit has been
-  replaced, and the survivor is to be drawn again on the new one.
 - The zero-word condition in the sequencer for odd second-sweep rotations.
-  The word it guards holds entries below the diagonal, which are never
-  sent on the ``pre_`` port and are overwritten by the next first sweep
-  before they are read, so no port shows the mutant. An RTL assertion that
-  checks bank writes below the diagonal would catch it and is not yet
-  written.
+  With it inverted, the zeroed word of line k+1 is not written and other
+  words of that line are written early with values that the next rotation
+  overwrites. The word holds entries below the diagonal, which are never
+  sent on the ``pre_`` port, and the next first sweep feeds a zero word in
+  its place and overwrites it before any read. So no port shows the
+  mutant, although the stored word is no longer zero between operations.
+
+The first draw also had a survivor in a Booth row constant of the first
+angle unit, which has since been replaced; the draw on the new unit has no
+survivor there. No bench test can reach the two survivors above, because
+neither changes anything at a port, and the bench may not look inside the
+design. They stay listed here.
 
 Not run
 -------

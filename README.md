@@ -10,26 +10,26 @@ bank crossbar, a sequencer and an AXI4-Lite register file.
 
 ![placed layout](runs/place.png)
 
-The picture is the detailed placement of run `place-3` (see `runs/runs.rst`):
+The picture is the detailed placement of run `place-4` (see `runs/runs.rst`):
 even banks along the north edge in R0, odd banks along the south edge in MX,
 the corridor between banks 2/3 and 4/5, and the logic in the band.
 
 ## Targets and results
 
-Figures come from commit STATUS_COMMIT. The layout is placed, not yet routed,
+Figures come from commit e97fea4, run in a clean clone as `.ci/run` runs it. The layout is placed, not yet routed,
 so every timing figure is with ideal clocks and without extracted parasitics.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | update throughput | at most 256 cycles per update | 227 | bench `+test=workload`, sign-off bench check |
 | read-rotate-write loop | at most 8 cycles | 7 (by design, asserted in the RTL) | core unit bench |
-| core clock | 115 MHz at slow, 1.08 V, 125 C | placed setup WNS PLACE_WNS ns (5% OCV, 0.26 ns uncertainty, ideal clocks) | run `place-3` |
-| placed timing | within 5% of the period (WNS no worse than -0.43 ns) | PLACE_WNS ns | run `place-3` |
-| cells | estimated 32,000 | SYNTH_CELLS after synthesis (SYNTH_LOGIC without buffers) | run `place-3` |
-| utilisation | 52% of the routed design | PLACE_UTIL% at placement | run `place-3` |
-| outline | 3.5:1 strip | DIE_SIZE um die | run `place-3` |
+| core clock | 115 MHz at slow, 1.08 V, 125 C | placed setup WNS +0.067 ns (5% OCV, 0.26 ns uncertainty, ideal clocks) | run `place-4` |
+| placed timing | within 5% of the period (WNS no worse than -0.43 ns) | +0.067 ns | run `place-4` |
+| cells | estimated 32,000 | 75,312 after synthesis (65,339 without buffers) | run `place-4` |
+| utilisation | 52% of the routed design | 52.2% at placement | run `place-4` |
+| outline | 3.5:1 strip | 4148.16 x 1202.04 um die, 4128.00 x 1179.36 um core | run `place-4` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check |
-| mutants | 26 of 30 and 14 of 20 | pass, 3 survivors listed | sign-off mutants check |
+| mutants | 26 of 30 and 14 of 20 | pass, 2 survivors listed | sign-off mutants check |
 | skew, IR drop, DRC, LVS, routed timing | see the statement of work | not run yet | |
 
 ## What is closed and what is open
@@ -58,7 +58,7 @@ Open:
   group (about 120 LSB after 400 updates), so the estimator must reload a
   group's factors from time to time. The plan's section Accuracy gives the
   figures.
-- Three mutant survivors, listed with their reasons in `runs/runs.rst`.
+- Two mutant survivors that change nothing at a port, listed with their reasons in `runs/runs.rst`.
 
 ## Use
 
