@@ -60,7 +60,7 @@ class Case:
             (folder / f"{name}.hex").write_text("".join(line + "\n" for line in lines))
 
 
-# HELPERS
+# ENTRIES AND MATRICES
 
 
 def entry(value):
