@@ -1,7 +1,7 @@
 FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ROOT := $(abspath $(FLOW)/..)
 
-THREADS ?= 8
+THREADS ?= 6
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 YOSYS ?= yosys
@@ -62,10 +62,22 @@ export PLACE_TIMING_DRIVEN := 1
 export PLACE_ROUTABILITY_DRIVEN := 1
 export PORT_BUFFER := sg13g2_buf_4
 export SETUP_MARGIN := 0.05
+# The output queue's 64 entries are placed bit by bit along the pre_ pins,
+# with its read multiplexer among them, and every routing violation of the
+# second pass lay in that region. Its cells get this many sites of padding
+# left and right, in place of the one site of the padded masters.
+export QUEUE_CELLS := u_output.*
+export QUEUE_PADDING := 2
 
 # CLOCK TREE
 export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER := sg13g2_buf_16
+# With the whole list free, the tree builder put sg13g2_buf_16 at every
+# level: in the second pass 4,784 of them (217,000 um2, 13% of the cell
+# area), 2,846 in the output queue's 64 gated trees. Trunk buffers are
+# buf_8 and leaf buffers, with at most 8 sinks, buf_4.
+export CTS_TREE_BUFFER := sg13g2_buf_8
+export CTS_LEAF_BUFFER := sg13g2_buf_4
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE := 100
@@ -74,28 +86,39 @@ export SRAM_CLOCK_BUFFER := sg13g2_buf_8
 export CTS_GATE_TOLERANCE := 0.1
 
 # ROUTING
-# Global routing must end without overflow, or the stage fails. Repair and
-# antenna rounds at global route stay off: on the first pass they did not
-# finish (see the run records), so timing waits for the ECO stages on the
-# routed database and antennas for the round after detailed routing.
+# Global routing must end without overflow, or the stage fails. With the
+# smaller clock tree and the queue's padding, the third pass routed
+# globally without overflow at adjustments of 0.5, 0.4 and 0.1 on Metal2,
+# Metal3 and above (and at 0.65, 0.5 and 0.15), which leave the detailed
+# router more room than the second pass's 0.35, 0.25 and 0.05. Antenna
+# diodes go in at global route, so that their nets have guides and the
+# detailed route starts with them.
+# Timing repair at global route stays off (it did not finish on the first
+# pass); timing waits for the ECO on the routed database.
 export ANTENNA_CELL := sg13g2_antennanp
-export GRT_ADJUST_METAL2 := 0.35
-export GRT_ADJUST_METAL3 := 0.25
-export GRT_ADJUST_UPPER := 0.05
+export GRT_ADJUST_METAL2 := 0.5
+export GRT_ADJUST_METAL3 := 0.4
+export GRT_ADJUST_UPPER := 0.1
 export GRT_ALLOW_CONGESTION := 0
 export GRT_ITERATIONS := 15
 export GRT_REPAIR := 0
-export GRT_ANTENNA_REPAIR := 0
+export GRT_ANTENNA_REPAIR := 1
 export GRT_REPAIR_TNS := 0
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Detailed routing runs alone, on 14 threads, in iterations 0 to 4 (about
-# 10 minutes each); the second pass's run on 8 threads took 16 minutes an
-# iteration and had 2,632 violations after iteration 4.
-export ROUTE_THREADS := 14
+# Detailed routing runs on 12 threads, in iterations 0 to 5; the second
+# pass's run on 8 and on 14 threads gave the same counts, 2,632 violations
+# after iteration 4.
+export ROUTE_THREADS := 12
 export DRT_END_ITERATION := 5
 export DRT_ANTENNA_ROUNDS := 1
 
 # ECO
+# Two rounds on the routed database, each in a session with one corner
+# loaded: electrical limits and setup at the slow corner, then hold at the
+# fast corner. With both corners in one session the second pass's hold
+# repair read the slow latency of cfg_clk at the fast corner (-1.366 ns at
+# u_regfile.step_reg, which neither corner alone shows).
+export ECO_SETUP_MARGIN := 0.1
 export ECO_HOLD_MARGIN := 0.03
 export ECO_MAX_BUFFER_PERCENT := 5
 export ECO_DRT_END_ITERATION := 3
@@ -130,7 +153,7 @@ place: $(BUILD)/3_3_place_detail.odb $(REPORTS)/place.png
 cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco_hold.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
 
@@ -191,10 +214,19 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK)
 	$(call run,EXTRACT_SOURCE=5_2_route.odb EXTRACT_SPEF=5_2_route.spef \
 		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_2_extract)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP=all ECO_CORNERS="slow fast" ECO_SOURCE=5_2_route.odb \
-		ECO_SOURCE_SPEF=5_2_route.spef ECO_TARGET=5_3_eco.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_3_eco)
+$(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP=setup ECO_CORNERS=slow ECO_SOURCE=5_2_route.odb \
+		ECO_SOURCE_SPEF=5_2_route.spef ECO_TARGET=5_3_eco_setup.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_3_eco_setup)
+
+$(BUILD)/5_3_eco_setup.spef: $(BUILD)/5_3_eco_setup.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_3_eco_setup.odb EXTRACT_SPEF=5_3_eco_setup.spef \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_3_extract)
+
+$(BUILD)/5_4_eco_hold.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup.spef $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_SOURCE=5_3_eco_setup.odb \
+		ECO_SOURCE_SPEF=5_3_eco_setup.spef ECO_TARGET=5_4_eco_hold.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_4_eco_hold)
 
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK)
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/final.tcl,6_final)

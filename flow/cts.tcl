@@ -29,6 +29,8 @@ set_wire_rc -clock -layer [lindex $::env(CLOCK_TRUNK_LAYERS) end]
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
+    -tree_buf $::env(CTS_TREE_BUFFER) \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \

@@ -3,13 +3,13 @@ source [file join [file dirname [info script]] back.tcl]
 
 # ECO ON THE ROUTED DATABASE
 # Timed on extracted wires, at the corners of ECO_CORNERS: hold repair
-# (ECO_STEP hold), setup repair (setup), or hold and then setup in one
-# session (all). With the slow and the fast corner in one session, hold
-# covers both, since the SRAMs' input hold binds at the slow corner; the
-# fast corner then also gives cfg_clk the slow latency up to its gate, so
-# hold repair may add buffers on cfg_clk paths that a session with the fast
-# corner alone would not. One detailed route follows the repairs. Only the
-# nets whose pins changed or moved lose their wires and are routed again.
+# (ECO_STEP hold), electrical and setup repair (setup), or both in one
+# session (all). The flow runs setup at the slow corner and hold at the
+# fast corner, each alone: with both corners in one session the fast corner
+# gets cfg_clk's slow latency up to its gate, and hold repair then mends
+# misses that neither corner alone has. One detailed route follows the
+# repairs. Only the nets whose pins changed or moved lose their wires and
+# are routed again.
 set step $::env(ECO_STEP)
 set corners $::env(ECO_CORNERS)
 set tag [join [concat $step $corners] _]
@@ -58,7 +58,7 @@ if {$step in {hold all}} {
 }
 if {$step in {setup all}} {
     repair_design -slew_margin 0 -cap_margin 0
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }
 legalise
 set after [net_pins]

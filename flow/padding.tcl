@@ -28,3 +28,13 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 set_placement_padding -masters [dict keys $padded_masters] -left 1 -right 1
+
+# The output queue's cells get wider padding, so that the region where its
+# entries, read multiplexer and gated clock trees meet the pre_ pins keeps
+# routing room. Instance padding takes the place of the master's.
+set queue_cells [get_cells -quiet $::env(QUEUE_CELLS)]
+if {[llength $queue_cells]} {
+    set_placement_padding -instances $queue_cells \
+        -left $::env(QUEUE_PADDING) -right $::env(QUEUE_PADDING)
+}
+utl::info FLW 80 "[llength $queue_cells] output queue cells padded by $::env(QUEUE_PADDING) sites"

@@ -87,9 +87,9 @@ if {$::env(GRT_REPAIR)} {
 }
 
 # ANTENNAS
-# On the full design the incremental route after the first round of diodes
-# ran for over 20 minutes without an end, so the rounds can be switched off
-# and the violations left to the routed database's reports.
+# On the first pass, with overflow left, the incremental route after the
+# first round of diodes ran for over 20 minutes without an end. On the third
+# pass, routed without overflow, the rounds took a few minutes.
 if {$::env(GRT_ANTENNA_REPAIR)} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
 }
