@@ -105,11 +105,12 @@ export GRT_REPAIR := 0
 export GRT_ANTENNA_REPAIR := 1
 export GRT_REPAIR_TNS := 0
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Detailed routing runs on 12 threads, in iterations 0 to 5; the second
-# pass's run on 8 and on 14 threads gave the same counts, 2,632 violations
-# after iteration 4.
+# Detailed routing runs on 12 threads (the second pass's run on 8 and on 14
+# threads gave the same counts). The router stops once no violation is
+# left; iteration 40 is the bound. The second pass stopped after iteration
+# 5 with 2,027 violations, and the third pass had 6,334 after iteration 2.
 export ROUTE_THREADS := 12
-export DRT_END_ITERATION := 5
+export DRT_END_ITERATION := 40
 export DRT_ANTENNA_ROUNDS := 1
 
 # ECO
@@ -121,7 +122,7 @@ export DRT_ANTENNA_ROUNDS := 1
 export ECO_SETUP_MARGIN := 0.1
 export ECO_HOLD_MARGIN := 0.03
 export ECO_MAX_BUFFER_PERCENT := 5
-export ECO_DRT_END_ITERATION := 3
+export ECO_DRT_END_ITERATION := 40
 
 # FINAL VIEWS
 # The final views come from the routed database. The ECO stage (make eco)

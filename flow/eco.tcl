@@ -51,6 +51,19 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
+# The routed database's guides were written before the detailed route's
+# antenna round, so they miss its diodes, and repair_design then stops on
+# a net whose global route reaches only some of its pins (RSZ-0074, second
+# pass). The incremental route therefore starts from a global route of its
+# own, with the adjustments of the global-route stage; the detailed wires
+# stay as they are.
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+foreach layer {Metal4 Metal5 TopMetal1} {
+    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_UPPER)
+}
+global_route -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file [file join $::env(REPORTS) congestion_eco_${tag}_start.rpt]
 global_route -start_incremental
 if {$step in {hold all}} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
