@@ -575,11 +575,13 @@ The flow builds this structure as follows:
   corner, each in an analysis session with that corner alone. With both
   corners loaded, the timer gives ``cfg_clk`` the slow latency up to its
   gate at the fast corner as well.
-- The ECO on the routed database repairs hold and then setup in one session
-  with both corners and extracted wires, because with routed wires the
-  SRAMs' input hold misses at the slow corner too (global route of the
-  second pass: -0.302 ns at bank 5's ``A_DIN``). Hold repair there may add
-  buffers on ``cfg_clk`` paths for the latency effect above.
+- The ECO on the routed database runs in rounds, each in a session with
+  one corner loaded and the wires extracted at that corner's capacitance
+  scale (1.12 times the kit's nominal at slow, 0.88 at fast, as sign-off
+  takes them): electrical limits and setup at the slow corner, then hold
+  at the fast corner. The SRAMs' input hold, which global route shows
+  missed at the slow corner (third pass: -0.164 ns at bank 5's ``A_DIN``),
+  met at every corner once the wires were extracted.
 
 Timing budgets
 --------------

@@ -125,9 +125,9 @@ export ECO_MAX_BUFFER_PERCENT := 5
 export ECO_DRT_END_ITERATION := 40
 
 # FINAL VIEWS
-# The final views come from the routed database. The ECO stage (make eco)
-# has run once beside it, as recorded in the run records, and joins this
-# chain once its detailed route leaves no more violations than it found.
+# The final views come from the routed database. The ECO rounds (make
+# eco_setup, make eco) join this chain once a run of them has completed
+# and sign-off has judged it; see the run records.
 export FINAL_SOURCE := 5_2_route.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
@@ -142,7 +142,7 @@ HEADERS := $(foreach folder,$(HEADERS),$(wildcard $(ROOT)/$(folder)/*.svh $(ROOT
 COMMON := $(FLOW)/load.tcl $(SDC_FUNC)
 BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl
 
-.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco final gds clean
+.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco_setup eco final gds clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -155,6 +155,7 @@ cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_4_eco_hold.odb
+eco_setup: $(BUILD)/5_3_eco_setup.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
 
@@ -215,18 +216,24 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK)
 	$(call run,EXTRACT_SOURCE=5_2_route.odb EXTRACT_SPEF=5_2_route.spef \
 		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_2_extract)
 
-$(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP=setup ECO_CORNERS=slow ECO_SOURCE=5_2_route.odb \
-		ECO_SOURCE_SPEF=5_2_route.spef ECO_TARGET=5_3_eco_setup.odb \
+# Each ECO round reads the database's wires extracted at its corner's
+# capacitance scale (1.12 at slow, 0.88 at fast), as sign-off takes them.
+$(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_2_route.odb EXTRACT_SPEF=5_2_route_slow.spef EXTRACT_CAP_SCALE=1.12 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_2_extract_slow)
+
+$(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP=setup ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_2_route.odb \
+		ECO_SOURCE_SPEF=5_2_route_slow.spef ECO_TARGET=5_3_eco_setup.odb \
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_3_eco_setup)
 
-$(BUILD)/5_3_eco_setup.spef: $(BUILD)/5_3_eco_setup.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_3_eco_setup.odb EXTRACT_SPEF=5_3_eco_setup.spef \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_3_extract)
+$(BUILD)/5_3_eco_setup_fast.spef: $(BUILD)/5_3_eco_setup.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_3_eco_setup.odb EXTRACT_SPEF=5_3_eco_setup_fast.spef EXTRACT_CAP_SCALE=0.88 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_3_extract_fast)
 
-$(BUILD)/5_4_eco_hold.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_SOURCE=5_3_eco_setup.odb \
-		ECO_SOURCE_SPEF=5_3_eco_setup.spef ECO_TARGET=5_4_eco_hold.odb \
+$(BUILD)/5_4_eco_hold.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup_fast.spef $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_CAP_SCALE=0.88 ECO_ANTENNA_ROUNDS=0 ECO_SOURCE=5_3_eco_setup.odb \
+		ECO_SOURCE_SPEF=5_3_eco_setup_fast.spef ECO_TARGET=5_4_eco_hold.odb \
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_4_eco_hold)
 
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK)

@@ -73,7 +73,12 @@ if {$step in {setup all}} {
     repair_design -slew_margin 0 -cap_margin 0
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }
-legalise
+# Legalisation without the mirroring pass of the placement stages: on the
+# routed database that pass flipped 45,155 cells, whose nets then all lost
+# their wires.
+source [file join $::env(FLOW) padding.tcl]
+detailed_placement
+check_placement -verbose
 set after [net_pins]
 set rerouted 0
 dict for {name items} $after {
@@ -87,19 +92,39 @@ dict for {name items} $after {
 }
 utl::info FLW 95 "$rerouted nets to route again after the $step repair at the corners $corners"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_eco_$tag.rpt]
-detailed_route \
+set route_args [list \
     -output_drc [file join $::env(REPORTS) eco_${tag}_drc.rpt] \
     -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-    -verbose 1
+    -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna rounds (ECO_ANTENNA_ROUNDS) mend the nets that the routing
+# stage's round left over the ratio. repair_antennas places its diodes
+# itself, as in the routing stage; a placement check that fails after it is
+# reported and left to sign-off's placement check, so that the routed
+# database is still written.
+set rounds 0
+while {$rounds < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
+    repair_antennas $::env(ANTENNA_CELL)
+    if {[catch {check_placement -verbose} message]} {
+        utl::warn FLW 97 "placement check after the ECO's antenna diodes: $message"
+    }
+    detailed_route {*}$route_args
+    incr rounds
+}
+utl::info FLW 96 "antenna repair rounds in the ECO: $rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+    utl::warn FLW 98 "placement check of the ECO database: $message"
+}
 check_antennas -report_file [file join $::env(REPORTS) eco_${tag}_antennas.txt]
 write_db [file join $::env(BUILD) $::env(ECO_TARGET)]
 
 # Timing on the repaired wires, extracted after the database is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor $::env(ECO_CAP_SCALE) -gndc_factor $::env(ECO_CAP_SCALE)
 set spef [file join $::env(BUILD) eco_$tag.spef]
 write_spef $spef
 read_extracted $spef $corners
