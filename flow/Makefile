@@ -125,10 +125,10 @@ export ECO_MAX_BUFFER_PERCENT := 5
 export ECO_DRT_END_ITERATION := 40
 
 # FINAL VIEWS
-# The final views come from the routed database. The ECO rounds (make
-# eco_setup, make eco) join this chain once a run of them has completed
-# and sign-off has judged it; see the run records.
-export FINAL_SOURCE := 5_2_route.odb
+# The final views come from the ECO's setup round (run full-3e in the run
+# records). The hold round (make eco) has not run yet, so it is not in this
+# chain.
+export FINAL_SOURCE := 5_3_eco_setup.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds

@@ -86,6 +86,15 @@ on 12) and the final views taken from 5_2_route.odb.
      - 0
      - 74,375
      - 0.989
+   * - full-3e
+     - ECO setup round, GDS and sign-off
+     - -0.604 (sign-off)
+     - -24.27 (sign-off)
+     - -0.051 (fast, sign-off)
+     - 0
+     - 0
+     - 74,375
+     - 0.989
 
 Hold is left for the hold repair after the clock tree. Most of the hold
 misses are at the SRAM inputs, as the plan's timing budgets expect.
@@ -691,6 +700,65 @@ and power 61.9 mW (full-2: 69.7 mW, most of the difference in the clock
 tree). Clock slew at the queue's clock pins, which failed in full-2, now
 passes.
 
+full-3e: the ECO's setup round on full-3
+----------------------------------------
+
+The flow of commit f3916da: ``make -C flow eco_setup`` on full-3's
+5_2_route, then the final views and GDS from 5_3_eco_setup (``make -C flow
+final gds FINAL_SOURCE=5_3_eco_setup.odb``), on 6 threads.
+
+The round (5_3_eco_setup, 3,792 s) read full-3's wires extracted at 1.12
+times the kit's capacitance (5_2_extract_slow, 57 s), which gave -0.632 ns
+before repair, sign-off's figure for full-3. A fresh global route (no
+overflow) started the incremental route. ``repair_design`` found 8 slew,
+13 fanout and 45 capacitance violations and put in 27 buffers on 66 nets;
+``repair_timing`` with a 0.1 ns margin resized 385 cells and swapped pins
+on 325, ending at +0.075 ns on its own estimate with 2 endpoints inside the
+margin (RSZ-0062). 1,403 nets lost their wires. The detailed route ran
+7,399, 1,304, 1,070, 115, 82 and 0 violations; the antenna check then found
+12 nets, one round put in 21 diodes, and the route ran 651, 84, 77 and 0.
+The placement checks after the diodes and after the fill reported 16
+padded cells without their free site (DPL-0033), and the stage went on.
+
+Final views (6_final, 179 s; GDS 18 s), extracted at nominal capacitance:
+setup -0.059 ns at slow (TNS -0.180), hold -0.026 ns at slow and -0.056 ns
+at fast; 101,123 cells, 49.3% of the core.
+
+Sign-off on full-3e (``signoff run signoff/qru.toml -j 10 --record``),
+lines as they had reported when this was recorded:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, placement, structure, coverage, crossings,
+         equiv, grid, macros, mutants, gatesim, parasitics, corners, exceptions,
+         constrained, sdc, power, routing
+   FAIL  antenna      1 of 2: nothing fails under the pending row qru:antenna: remove the row
+   OPEN  electrical   11 of 19: slow slew 10 pins, worst _086734_/A1 2.547 ns (at most 2.507);
+                      slow capacitance 41 pins, worst fanout52257/X 404.9 fF (at most 300),
+                      u_bank_7.u_sram.u_macro/A_DOUT[21] 84.87 fF (at most 64);
+                      typ capacitance 20 pins; fast capacitance 4 pins
+   OPEN  slack        35 of 42: setup func slow -0.60388 ns, u_output.read_select[22]_reg/Q to
+                      u_output.g_slot[0].slot[11]_reg/D, 165 of 20808 endpoints, 24.27 ns in all;
+                      hold func fast -0.051231 (54 endpoints), typ -0.0372, slow -0.034349,
+                      at queue scan inputs; shift mode alike
+   OPEN  clocks       12 of 13: port_skew func slow core_clk 0.51551 ns (at most 0.5)
+   not reported yet   lvs, rtl, ir, drc
+
+Against full-3 the antenna check is clean, setup TNS fell from 96.86 to
+24.27 ns and the slew misses from 16 pins (worst 3.064 ns) to 10 (worst
+2.547 ns). The worst setup path moved to the queue's read multiplexer into
+the output slots, whose nets the round routed again; the round's own
+extraction had shown the same -0.604 ns there after the route, so the
+setup round needs a second pass of repair on its own routed wires. The
+capacitance misses stay at 41 pins: the SRAM ``A_DOUT`` pins (limit 64 fF)
+were not repaired, and buffer fanout52257 drives 404.9 fF. Hold is a few
+ps worse; the hold round has not run.
+
+Own checks on full-3e: scan_shift, reset_sim, loop_cycles (7), utilisation
+(0.4935) and topmetal2 pass; skew 0.8200 ns fails, and rules fail with
+5,976 trunk shapes off Metal4 and Metal5 and 4 padded cells without a free
+site.
+
 Not run
 -------
 
@@ -702,10 +770,11 @@ coverage, power and grid had passed, and antenna (15 nets), electrical (7
 of 19), slack (37 of 42) and lvs (106 shorts) were open with full-2's
 figures; the other checks had not reported. It wrote no record.
 
-In full-3, the ECO's setup round ran twice and wrote no database: the
+Before full-3e, the ECO's setup round ran twice and wrote no database: the
 first run read a script that was edited while it ran and stopped on the
 edit, and the second stopped at the placement check after the fill
 (DPL-0033: 16 padded cells without their free site after the antenna
 round's diodes), after its detailed route had ended with no violation.
 That check is now reported without stopping the stage. The hold round has
-not run.
+not run. The DRC of full-3 and full-3e, and the LVS, rtl and IR checks of
+full-3e, had not ended when this was recorded.

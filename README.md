@@ -12,14 +12,18 @@ bank crossbar, a sequencer and an AXI4-Lite register file.
 
 The picture is the final layout of run `full-3` (see `runs/runs.rst`): even
 banks along the north edge in R0, odd banks along the south edge in MX, the
-corridor between banks 2/3 and 4/5, and the routed logic in the band.
+corridor between banks 2/3 and 4/5, and the routed logic in the band. The
+ECO round of `full-3e` changes it only in detail.
 
 ## Targets and results
 
-The figures come from run `full-3`: the flow of commit 102de81, with the
-final views taken from the detailed route (5_2_route), and the `signoff run
-signoff/qru.toml` and own checks on its final layout. The function figures
-(bench, coverage, mutants) come from the same `signoff run`.
+The figures come from run `full-3e`: the flow of commit f3916da with the
+final views taken from the ECO's setup round (5_3_eco_setup), which is
+what this commit's flow builds, and the `signoff run signoff/qru.toml` and
+own checks on its final layout. That run's LVS, rtl, IR and DRC checks had
+not ended when this was committed; their rows give the figures of run
+`full-3`, the same layout before the ECO round (5_2_route), and say so.
+The function figures (bench, coverage, mutants) come from the `full-3e` run.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
 since. The outline is derived from the first pass's routed cell area of
@@ -30,19 +34,19 @@ since. The outline is derived from the first pass's routed cell area of
 | target | specification | measured | source |
 |---|---|---|---|
 | update throughput | at most 256 cycles per update | 227 | bench `+test=workload`, sign-off bench check |
-| read-rotate-write loop | at most 8 cycles | 7 on the final netlist | own check `scripts/loop_cycles.sh`, run `full-3` |
-| core clock | 115 MHz at slow, 1.08 V, 125 C | setup WNS -0.632 ns, 443 endpoints (sign-off slack) | run `full-3` |
-| hold | met at every corner | -0.046 ns at fast, -0.026 ns at typical, -0.017 ns at slow (sign-off slack) | run `full-3` |
-| skew within core_clk | at most 0.6 ns | 0.840 ns at slow (late arrivals, extracted) | own check, run `full-3` |
-| cells | estimated 32,000 | 74,375 after synthesis (64,944 without buffers), 101,075 in the final layout | run `full-3` |
-| utilisation | 52% of the routed design | 49.3% | own check, run `full-3` |
+| read-rotate-write loop | at most 8 cycles | 7 on the final netlist | own check `scripts/loop_cycles.sh`, run `full-3e` |
+| core clock | 115 MHz at slow, 1.08 V, 125 C | setup WNS -0.604 ns, 165 endpoints, TNS -24.3 ns (sign-off slack) | run `full-3e` |
+| hold | met at every corner | -0.051 ns at fast, -0.037 ns at typical, -0.034 ns at slow (sign-off slack) | run `full-3e` |
+| skew within core_clk | at most 0.6 ns | 0.820 ns at slow (late arrivals, extracted) | own check, run `full-3e` |
+| cells | estimated 32,000 | 74,375 after synthesis (64,944 without buffers), 101,123 in the final layout | run `full-3e` |
+| utilisation | 52% of the routed design | 49.35% | own check, run `full-3e` |
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
-| routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | run `full-3` |
-| LVS | clean | clean | run `full-3` |
-| DRC | clean | no error in every rule table that ended; two flat rule groups (well and latch-up rules) had not ended when this was committed | run `full-3` |
-| antenna | none over the kit's ratio | 4 nets over (worst 334 against 200) | run `full-3` |
+| routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | runs `full-3` and `full-3e` |
+| LVS | clean | clean on `full-3`; not ended on `full-3e` at this commit | run `full-3` |
+| DRC | clean | no error in every rule table that ended; two flat rule groups (well and latch-up rules) ran for over three hours without an end | run `full-3` |
+| antenna | none over the kit's ratio | none (full-3: 4 nets over) | run `full-3e` |
 | IR drop | 3% of the supply | 0.17% on VDD, 0.13% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-3` |
-| power | | 61.9 mW on the workload | run `full-3` |
+| power | | 61.9 mW on the workload (full-3e's power check passes; the figure is full-3's) | run `full-3` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check |
 | mutants | 26 of 30 and 14 of 20 | pass, 2 survivors listed | sign-off mutants check |
 
@@ -61,34 +65,38 @@ Closed at this commit:
 - The flow from synthesis to GDS, rebuilt by `make signoff`: synthesis,
   floorplan, rules, power grid, scan, placement, clock tree, repair at each
   corner, global route without overflow and with antenna rounds, detailed
-  route to no violation with an antenna round, final views (netlist, SPEF,
+  route to no violation with an antenna round, the ECO's setup round on
+  extracted wires with its own antenna round, final views (netlist, SPEF,
   SDC) and the GDS.
-- Routing and LVS: sign-off's routing and LVS checks pass on `full-3`.
+- Routing and antennas: sign-off's routing check passes on `full-3` and
+  `full-3e`, and its antenna check on `full-3e`. LVS passes on `full-3`.
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
-  `tests/checks/selftest_phys.sh`. On `full-3`, scan shift, the four-state
+  `tests/checks/selftest_phys.sh`. On `full-3e`, scan shift, the four-state
   reset simulation, the loop, utilisation and TopMetal2 pass.
-- In `signoff run` on `full-3`: lock, design, size, bench, structure,
-  placement, coverage, crossings, equiv, grid, macros, parasitics, corners,
-  exceptions, constrained, sdc, gatesim, power, mutants, rtl, ir, routing
-  and lvs pass.
+- In `signoff run` on `full-3e`: lock, design, size, bench, placement,
+  structure, coverage, crossings, equiv, grid, macros, mutants, gatesim,
+  parasitics, corners, exceptions, constrained, sdc, power and routing
+  pass, and antenna finds no net over the ratio (it failed only on its
+  pending row from `full-3`, now removed).
 
 Open (each with its figure in `signoff/pending`):
 
 - The design is not signed off.
-- Timing: setup misses by 0.632 ns at slow (443 endpoints) and hold by up
-  to 46 ps at the queue's scan inputs; 16 slew and 41 capacitance pins over
-  the limits at slow. The ECO's setup round on extracted wires is written
-  but had not completed a run at this commit.
-- 4 nets over the antenna ratio after the routing stage's round.
-- Port skew 0.526 ns against 0.5 ns on one input register.
-- DRC: two flat rule groups of sign-off's deck (well rules and latch-up)
-  had run for over 100 minutes without an end when this was committed;
-  every other table found no error.
-- Skew 0.840 ns against 0.6 ns; the clock trunk leaves Metal4 and Metal5
-  on 5,831 shapes; 18 padded cells without a free site.
+- Timing: setup misses by 0.604 ns at slow (165 endpoints) on the output
+  queue's read multiplexer, which the ECO round routed again, and hold by
+  up to 51 ps at the queue's scan inputs; 10 slew and 41 capacitance pins
+  over the limits at slow, among them SRAM `A_DOUT` pins. The ECO's hold
+  round is written but has not run.
+- Port skew 0.516 ns against 0.5 ns on one input register.
+- DRC: on `full-3`, two flat rule groups of sign-off's deck (well rules
+  and latch-up) ran for over three hours without an end; every other table
+  found no error. `full-3e`'s DRC, LVS, rtl and IR checks had not ended at
+  this commit.
+- Skew 0.820 ns against 0.6 ns; the clock trunk leaves Metal4 and Metal5
+  on 5,976 shapes; 4 padded cells without a free site.
 - `runs/signoff.csv`, which sign-off's record check compares, is not
-  recorded yet: the `full-3` run records it when it ends.
+  recorded yet: the `full-3` and `full-3e` runs record it when they end.
 - The cell count is about twice the estimate of 32,000. Most of it is the
   rotator, the angle unit and the 64-word output queue.
 - Q drifts slowly from unitary, by about 0.3 LSB per update on the same
