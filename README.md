@@ -43,7 +43,7 @@ since. The outline is derived from the first pass's routed cell area of
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
 | routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | runs `full-3` and `full-3e` |
 | LVS | clean | clean on `full-3`; not ended on `full-3e` at this commit | run `full-3` |
-| DRC | clean | no error in every rule table that ended; two flat rule groups (well and latch-up rules) ran for over three hours without an end | run `full-3` |
+| DRC | clean | clean (density not checked by the deck run); `full-3e`'s DRC had not ended at this commit | run `full-3` |
 | antenna | none over the kit's ratio | none (full-3: 4 nets over) | run `full-3e` |
 | IR drop | 3% of the supply | 0.17% on VDD, 0.13% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-3` |
 | power | | 61.9 mW on the workload (full-3e's power check passes; the figure is full-3's) | run `full-3` |
@@ -69,7 +69,8 @@ Closed at this commit:
   extracted wires with its own antenna round, final views (netlist, SPEF,
   SDC) and the GDS.
 - Routing and antennas: sign-off's routing check passes on `full-3` and
-  `full-3e`, and its antenna check on `full-3e`. LVS passes on `full-3`.
+  `full-3e`, and its antenna check on `full-3e`. LVS and DRC pass on
+  `full-3`.
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
   `tests/checks/selftest_phys.sh`. On `full-3e`, scan shift, the four-state
@@ -89,14 +90,14 @@ Open (each with its figure in `signoff/pending`):
   over the limits at slow, among them SRAM `A_DOUT` pins. The ECO's hold
   round is written but has not run.
 - Port skew 0.516 ns against 0.5 ns on one input register.
-- DRC: on `full-3`, two flat rule groups of sign-off's deck (well rules
-  and latch-up) ran for over three hours without an end; every other table
-  found no error. `full-3e`'s DRC, LVS, rtl and IR checks had not ended at
-  this commit.
+- `full-3e`'s DRC, LVS, rtl and IR checks had not ended at this commit;
+  on `full-3`, the layout before the ECO round, all four pass (the DRC run
+  took 10,920 s, most of it in two flat rule groups of well and latch-up
+  rules, and notes that density was not checked).
 - Skew 0.820 ns against 0.6 ns; the clock trunk leaves Metal4 and Metal5
   on 5,976 shapes; 4 padded cells without a free site.
-- `runs/signoff.csv`, which sign-off's record check compares, is not
-  recorded yet: the `full-3` and `full-3e` runs record it when they end.
+- `runs/signoff.csv` holds the figures of run `full-3`, the layout before
+  the ECO round; the `full-3e` run had not ended at this commit.
 - The cell count is about twice the estimate of 32,000. Most of it is the
   rotator, the angle unit and the 64-word output queue.
 - Q drifts slowly from unitary, by about 0.3 LSB per update on the same
