@@ -745,7 +745,7 @@ lines as they had reported when this was recorded:
 
    PASS  lock, design, size, bench, placement, structure, coverage, crossings,
          equiv, grid, macros, mutants, gatesim, parasitics, corners, exceptions,
-         constrained, sdc, power, routing
+         constrained, sdc, power, routing, rtl, ir, lvs
    FAIL  antenna      1 of 2: nothing fails under the pending row qru:antenna: remove the row
    OPEN  electrical   11 of 19: slow slew 10 pins, worst _086734_/A1 2.547 ns (at most 2.507);
                       slow capacitance 41 pins, worst fanout52257/X 404.9 fF (at most 300),
@@ -756,7 +756,7 @@ lines as they had reported when this was recorded:
                       hold func fast -0.051231 (54 endpoints), typ -0.0372, slow -0.034349,
                       at queue scan inputs; shift mode alike
    OPEN  clocks       12 of 13: port_skew func slow core_clk 0.51551 ns (at most 0.5)
-   not reported yet   lvs, rtl, ir, drc
+   not reported yet   drc
 
 Against full-3 the antenna check is clean, setup TNS fell from 96.86 to
 24.27 ns and the slew misses from 16 pins (worst 3.064 ns) to 10 (worst
@@ -790,5 +790,4 @@ edit, and the second stopped at the placement check after the fill
 (DPL-0033: 16 padded cells without their free site after the antenna
 round's diodes), after its detailed route had ended with no violation.
 That check is now reported without stopping the stage. The hold round has
-not run. The DRC, LVS, rtl and IR checks of full-3e had not ended when
-this was recorded.
+not run. The DRC check of full-3e had not ended when this was recorded.

@@ -20,9 +20,9 @@ ECO round of `full-3e` changes it only in detail.
 The figures come from run `full-3e`: the flow of commit f3916da with the
 final views taken from the ECO's setup round (5_3_eco_setup), which is
 what this commit's flow builds, and the `signoff run signoff/qru.toml` and
-own checks on its final layout. That run's LVS, rtl, IR and DRC checks had
-not ended when this was committed; their rows give the figures of run
-`full-3`, the same layout before the ECO round (5_2_route), and say so.
+own checks on its final layout. That run's DRC had not ended when this
+was committed; its row gives the figure of run `full-3`, the same layout
+before the ECO round (5_2_route), and says so.
 The function figures (bench, coverage, mutants) come from the `full-3e` run.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
@@ -42,11 +42,11 @@ since. The outline is derived from the first pass's routed cell area of
 | utilisation | 52% of the routed design | 49.35% | own check, run `full-3e` |
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
 | routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | runs `full-3` and `full-3e` |
-| LVS | clean | clean on `full-3`; not ended on `full-3e` at this commit | run `full-3` |
+| LVS | clean | clean | runs `full-3` and `full-3e` |
 | DRC | clean | clean (density not checked by the deck run); `full-3e`'s DRC had not ended at this commit | run `full-3` |
 | antenna | none over the kit's ratio | none (full-3: 4 nets over) | run `full-3e` |
-| IR drop | 3% of the supply | 0.17% on VDD, 0.13% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-3` |
-| power | | 61.9 mW on the workload (full-3e's power check passes; the figure is full-3's) | run `full-3` |
+| IR drop | 3% of the supply | 0.17% on VDD, 0.13% on VSS, with the feed at the chip's TopMetal2 crossings | runs `full-3` and `full-3e` |
+| power | | 62.0 mW on the workload (full-3: 61.9 mW) | run `full-3e` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check |
 | mutants | 26 of 30 and 14 of 20 | pass, 2 survivors listed | sign-off mutants check |
 
@@ -69,16 +69,16 @@ Closed at this commit:
   extracted wires with its own antenna round, final views (netlist, SPEF,
   SDC) and the GDS.
 - Routing and antennas: sign-off's routing check passes on `full-3` and
-  `full-3e`, and its antenna check on `full-3e`. LVS and DRC pass on
-  `full-3`.
+  `full-3e`, and its antenna check on `full-3e`. LVS passes on both, and
+  DRC on `full-3`.
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
   `tests/checks/selftest_phys.sh`. On `full-3e`, scan shift, the four-state
   reset simulation, the loop, utilisation and TopMetal2 pass.
 - In `signoff run` on `full-3e`: lock, design, size, bench, placement,
   structure, coverage, crossings, equiv, grid, macros, mutants, gatesim,
-  parasitics, corners, exceptions, constrained, sdc, power and routing
-  pass, and antenna finds no net over the ratio (it failed only on its
+  parasitics, corners, exceptions, constrained, sdc, power, routing, rtl,
+  ir and lvs pass, and antenna finds no net over the ratio (it failed only on its
   pending row from `full-3`, now removed).
 
 Open (each with its figure in `signoff/pending`):
@@ -90,10 +90,10 @@ Open (each with its figure in `signoff/pending`):
   over the limits at slow, among them SRAM `A_DOUT` pins. The ECO's hold
   round is written but has not run.
 - Port skew 0.516 ns against 0.5 ns on one input register.
-- `full-3e`'s DRC, LVS, rtl and IR checks had not ended at this commit;
-  on `full-3`, the layout before the ECO round, all four pass (the DRC run
-  took 10,920 s, most of it in two flat rule groups of well and latch-up
-  rules, and notes that density was not checked).
+- `full-3e`'s DRC had not ended at this commit; on `full-3`, the layout
+  before the ECO round, it passes (the DRC run took 10,920 s, most of it in
+  two flat rule groups of well and latch-up rules, and notes that density
+  was not checked).
 - Skew 0.820 ns against 0.6 ns; the clock trunk leaves Metal4 and Metal5
   on 5,976 shapes; 4 padded cells without a free site.
 - `runs/signoff.csv` holds the figures of run `full-3`, the layout before
