@@ -114,21 +114,34 @@ export DRT_END_ITERATION := 40
 export DRT_ANTENNA_ROUNDS := 1
 
 # ECO
-# Two rounds on the routed database, each in a session with one corner
-# loaded: electrical limits and setup at the slow corner, then hold at the
-# fast corner. With both corners in one session the second pass's hold
-# repair read the slow latency of cfg_clk at the fast corner (-1.366 ns at
-# u_regfile.step_reg, which neither corner alone shows).
-export ECO_SETUP_MARGIN := 0.1
+# Three rounds on the routed database, each in a session with one corner
+# loaded: electrical limits and setup at the slow corner; then the clock
+# balance, electrical limits and setup again at the slow corner; then hold
+# at the fast corner. With both corners in one session the second pass's
+# hold repair read the slow latency of cfg_clk at the fast corner (-1.366 ns
+# at u_regfile.step_reg, which neither corner alone shows).
+export ECO_SETUP_MARGIN := 0.15
 export ECO_HOLD_MARGIN := 0.03
 export ECO_MAX_BUFFER_PERCENT := 5
 export ECO_DRT_END_ITERATION := 40
+export ECO_SLEW_MARGIN := 10
+export ECO_CAP_MARGIN := 10
+export ECO_DRIVE_BUFFER := sg13g2_buf_4
+# Clock balance: every register within ECO_SKEW_TARGET of the latest
+# arrival at slow, under the plan's limit of 0.6 ns. One sg13g2_buf_4 in
+# series ahead of a trunk buffer of run full-3e's tree added 0.134 ns at
+# slow.
+export CLOCK_PORT := clk
+export ECO_SKEW_TARGET := 0.45
+export ECO_SKEW_GUARD := 0.03
+export ECO_SKEW_STEP := 0.13
+export ECO_SKEW_NET_SPAN := 150
+export ECO_SKEW_BUFFER := sg13g2_buf_4
+export ECO_SKEW_PASSES := 2
 
 # FINAL VIEWS
-# The final views come from the ECO's setup round (run full-3e in the run
-# records). The hold round (make eco) has not run yet, so it is not in this
-# chain.
-export FINAL_SOURCE := 5_3_eco_setup.odb
+# The final views come from the ECO's hold round.
+export FINAL_SOURCE := 5_5_eco_hold.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
@@ -142,7 +155,7 @@ HEADERS := $(foreach folder,$(HEADERS),$(wildcard $(ROOT)/$(folder)/*.svh $(ROOT
 COMMON := $(FLOW)/load.tcl $(SDC_FUNC)
 BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl
 
-.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco_setup eco final gds clean
+.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco_setup eco_clock eco final gds clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -154,8 +167,9 @@ place: $(BUILD)/3_3_place_detail.odb $(REPORTS)/place.png
 cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_4_eco_hold.odb
+eco: $(BUILD)/5_5_eco_hold.odb
 eco_setup: $(BUILD)/5_3_eco_setup.odb
+eco_clock: $(BUILD)/5_4_eco_clock.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
 
@@ -227,14 +241,23 @@ $(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef 
 		ECO_SOURCE_SPEF=5_2_route_slow.spef ECO_TARGET=5_3_eco_setup.odb \
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_3_eco_setup)
 
-$(BUILD)/5_3_eco_setup_fast.spef: $(BUILD)/5_3_eco_setup.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_3_eco_setup.odb EXTRACT_SPEF=5_3_eco_setup_fast.spef EXTRACT_CAP_SCALE=0.88 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_3_extract_fast)
+$(BUILD)/5_3_eco_setup_slow.spef: $(BUILD)/5_3_eco_setup.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_3_eco_setup.odb EXTRACT_SPEF=5_3_eco_setup_slow.spef EXTRACT_CAP_SCALE=1.12 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_3_extract_slow)
 
-$(BUILD)/5_4_eco_hold.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup_fast.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_CAP_SCALE=0.88 ECO_ANTENNA_ROUNDS=0 ECO_SOURCE=5_3_eco_setup.odb \
-		ECO_SOURCE_SPEF=5_3_eco_setup_fast.spef ECO_TARGET=5_4_eco_hold.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_4_eco_hold)
+$(BUILD)/5_4_eco_clock.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup_slow.spef $(FLOW)/eco.tcl $(FLOW)/balance.tcl $(BACK)
+	$(call run,ECO_STEP="clock setup" ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_3_eco_setup.odb \
+		ECO_SOURCE_SPEF=5_3_eco_setup_slow.spef ECO_TARGET=5_4_eco_clock.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_4_eco_clock)
+
+$(BUILD)/5_4_eco_clock_fast.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_fast.spef EXTRACT_CAP_SCALE=0.88 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_fast)
+
+$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_fast.spef $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_CAP_SCALE=0.88 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_4_eco_clock.odb \
+		ECO_SOURCE_SPEF=5_4_eco_clock_fast.spef ECO_TARGET=5_5_eco_hold.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold)
 
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK)
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/final.tcl,6_final)

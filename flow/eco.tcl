@@ -2,17 +2,19 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] back.tcl]
 
 # ECO ON THE ROUTED DATABASE
-# Timed on extracted wires, at the corners of ECO_CORNERS: hold repair
-# (ECO_STEP hold), electrical and setup repair (setup), or both in one
-# session (all). The flow runs setup at the slow corner and hold at the
-# fast corner, each alone: with both corners in one session the fast corner
-# gets cfg_clk's slow latency up to its gate, and hold repair then mends
-# misses that neither corner alone has. One detailed route follows the
-# repairs. Only the nets whose pins changed or moved lose their wires and
-# are routed again.
-set step $::env(ECO_STEP)
+# Timed on extracted wires, at the corners of ECO_CORNERS. ECO_STEP lists
+# the repairs: clock (the clock balance of balance.tcl), hold (hold
+# repair) and setup (electrical limits and setup). The flow runs setup at
+# the slow corner, clock and setup again at the slow corner, and hold at
+# the fast corner, each round alone: with both corners in one session the
+# fast corner gets cfg_clk's slow latency up to its gate, and hold repair
+# then mends misses that neither corner alone has. One detailed route
+# follows the repairs. Only the nets whose pins changed or moved lose their
+# wires and are routed again.
+set steps $::env(ECO_STEP)
+set step [join $steps _]
 set corners $::env(ECO_CORNERS)
-set tag [join [concat $step $corners] _]
+set tag [join [concat $steps $corners] _]
 open_back_stage $::env(ECO_SOURCE) $corners
 set block [ord::get_db_block]
 
@@ -29,7 +31,8 @@ proc read_extracted {spef corners} {
 }
 # The source's parasitics come from a session of their own (extract.tcl),
 # since extraction drops the detailed router's patches.
-read_extracted [file join $::env(BUILD) $::env(ECO_SOURCE_SPEF)] $corners
+set source_spef [file join $::env(BUILD) $::env(ECO_SOURCE_SPEF)]
+read_extracted $source_spef $corners
 report_stage_timing [file join $::env(REPORTS) eco_${tag}_before.txt]
 
 # Each net's pins and their instances' places before the repair.
@@ -65,14 +68,108 @@ foreach layer {Metal4 Metal5 TopMetal1} {
 global_route -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file [file join $::env(REPORTS) congestion_eco_${tag}_start.rpt]
 global_route -start_incremental
-if {$step in {hold all}} {
+# Placement wires are estimated and the extracted ones read over them: a
+# net that the repair changes loses its extracted wires and is then timed
+# on placement wires. Without the estimate such a net had no wire at all
+# (EST-0027): the setup round of run full-3e saw its read multiplexer met at
+# +0.075 ns on new nets and missed by 0.604 ns once they were routed. The
+# estimate comes after the fillers are removed, which leaves the estimator
+# with changes that it has not seen (EST-0104 on the first buffer).
+estimate_parasitics -placement
+read_extracted $source_spef $corners
+
+# ELECTRICAL LIMITS
+# repair_design sizes its buffering by placement wires, so a net whose
+# extracted capacitance is well above that estimate stays over its limit
+# (run full-3e: 45 capacitance violations found, SRAM outputs among them,
+# still there after the round). What is left over a limit on the extracted
+# wires gets a buffer of its own, before and after repair_design. (Upsizing
+# by swapMaster outside the resizer leaves the estimator with changes that
+# it has not seen, and the next buffer stops on EST-0104.)
+proc electrical_violators {} {
+    set file [file join $::env(REPORTS) eco_electrical.tmp]
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
+    set channel [open $file]
+    set drivers {}
+    set loads {}
+    while {[gets $channel line] >= 0} {
+        if {![string match "*(VIOLATED)" $line]} {
+            continue
+        }
+        set name [lindex $line 0]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {[llength $pin] != 1} {
+            utl::error FLW 93 "violator $name of the electrical report is not one pin"
+        }
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            dict set drivers [get_full_name $pin] $pin
+        } else {
+            dict set loads [get_full_name $net] [get_full_name $pin] $pin
+        }
+    }
+    close $channel
+    file delete $file
+    return [list $drivers $loads]
+}
+
+proc electrical_location {pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set px [$box xMin]
+            set py [$box yMin]
+        }
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+}
+
+# A driver over its capacitance or slew limit gets a buffer at its pin that
+# drives the whole net; loads over the slew limit (an SRAM input's is
+# 0.6 ns) get one buffer beside them, ahead of them on their net.
+proc repair_electrical {} {
+    lassign [electrical_violators] drivers loads
+    dict for {name driver} $drivers {
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_nets -of_objects $driver] \
+            -location [electrical_location [list $driver]] -buffer_name drive_buffer -net_name drive_net
+    }
+    dict for {net pins} $loads {
+        set pins [dict values $pins]
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pins \
+            -location [electrical_location $pins] -buffer_name load_buffer -net_name load_net
+    }
+    utl::info FLW 92 "electrical repair on extracted wires: [dict size $drivers] drivers and the slew-limited\
+loads of [dict size $loads] nets buffered"
+}
+
+if {"clock" in $steps} {
+    source [file join $::env(FLOW) balance.tcl]
+}
+if {"hold" in $steps} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
         -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 }
-if {$step in {setup all}} {
-    repair_design -slew_margin 0 -cap_margin 0
+if {"setup" in $steps} {
+    repair_electrical
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_electrical
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }
+report_stage_timing [file join $::env(REPORTS) eco_${tag}_repaired.txt]
 # Legalisation without the mirroring pass of the placement stages: on the
 # routed database that pass flipped 45,155 cells, whose nets then all lost
 # their wires.
