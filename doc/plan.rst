@@ -578,10 +578,21 @@ The flow builds this structure as follows:
 - The ECO on the routed database runs in rounds, each in a session with
   one corner loaded and the wires extracted at that corner's capacitance
   scale (1.12 times the kit's nominal at slow, 0.88 at fast, as sign-off
-  takes them): electrical limits and setup at the slow corner, then hold
-  at the fast corner. The SRAMs' input hold, which global route shows
-  missed at the slow corner (third pass: -0.164 ns at bank 5's ``A_DIN``),
-  met at every corner once the wires were extracted.
+  takes them). Nets that a round changes are timed on placement wires
+  until they are routed again. The rounds are: electrical limits and
+  setup at the slow corner; the clock balance, electrical limits and setup
+  again at the slow corner; hold at the slow corner and then at the fast
+  corner, with one detailed route after both. The SRAMs' input hold, which
+  global route shows missed at the slow corner (third pass: -0.164 ns at
+  bank 5's ``A_DIN``), met at every corner once the wires were extracted.
+- The clock balance works on extracted wires. Extracted, the output
+  queue's 64 gated entry trees arrive up to 0.4 ns after the register tree
+  (run full-3e: register arrivals from 3.06 to 3.93 ns at slow, 0.88 ns
+  of skew), which the tree builder, balancing on placement wires, did not
+  see. Each group of register clock pins more than 0.45 ns before the
+  latest arrival gets buffers in series at the highest short net (at most
+  150 um) where the branch below can take the delay without passing the
+  latest arrival.
 
 Timing budgets
 --------------

@@ -29,12 +29,18 @@ write_verilog -remove_cells $::env(FILL_CELLS) [file join $::env(BUILD) 6_final.
 file copy -force $::env(SDC_FUNC) [file join $::env(BUILD) 6_final.sdc]
 
 # PARASITICS AND TIMING
-# The kit's extraction rules have one corner; the same SPEF serves the slow
-# corner here and the fast corner in a session of its own.
+# The kit's extraction rules have one corner, at nominal capacitance
+# (6_final.spef, which is also the typical corner's). Sign-off takes the
+# slow corner's capacitance at 1.12 times that and the fast corner's at
+# 0.88 times, and so do the views for the own checks at those corners:
+# 6_final_slow.spef here, 6_final_fast.spef in the fast corner's session.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $::env(BUILD) 6_final.spef]
-read_spef [file join $::env(BUILD) 6_final.spef]
+file copy -force [file join $::env(BUILD) 6_final.spef] [file join $::env(BUILD) 6_final_typ.spef]
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef [file join $::env(BUILD) 6_final_slow.spef]
+read_spef [file join $::env(BUILD) 6_final_slow.spef]
 set report [file join $::env(REPORTS) final_timing_slow.txt]
 report_stage_timing $report
 report_utilisation $report

@@ -26,7 +26,7 @@ check reset_sim bash scripts/reset_sim.sh "$FLOW/6_final.v"
 check loop_cycles bash scripts/loop_cycles.sh "$FLOW/6_final.v"
 
 # LAYOUT
-check skew bash scripts/check_skew.sh --odb "$FLOW/6_final.odb" --spef "$FLOW/6_final.spef"
+check skew bash scripts/check_skew.sh --odb "$FLOW/6_final.odb" --spef "$FLOW/6_final_%.spef"
 check utilisation python3 scripts/check_utilisation.py --odb "$FLOW/6_final.odb"
 check rules python3 scripts/check_rules.py --odb "$FLOW/6_final.odb"
 check topmetal2 python3 scripts/check_topmetal2.py --gds "$FLOW/6_final.gds"
