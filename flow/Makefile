@@ -124,6 +124,7 @@ export ECO_SETUP_MARGIN := 0.15
 export ECO_HOLD_MARGIN := 0.03
 export ECO_MAX_BUFFER_PERCENT := 5
 export ECO_DRT_END_ITERATION := 40
+export ECO_ROUTE := 1
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_DRIVE_BUFFER := sg13g2_buf_4
@@ -250,12 +251,28 @@ $(BUILD)/5_4_eco_clock.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup_sl
 		ECO_SOURCE_SPEF=5_3_eco_setup_slow.spef ECO_TARGET=5_4_eco_clock.odb \
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_4_eco_clock)
 
+$(BUILD)/5_4_eco_clock_slow.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_slow.spef EXTRACT_CAP_SCALE=1.12 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_slow)
+
 $(BUILD)/5_4_eco_clock_fast.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl $(BACK)
 	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_fast.spef EXTRACT_CAP_SCALE=0.88 \
 		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_fast)
 
-$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_fast.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_CAP_SCALE=0.88 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_4_eco_clock.odb \
+# Setup and hold at slow, then hold at fast, in a session each, with one
+# detailed route: the clock balance moved capture clocks later, and such
+# hold misses are widest at slow, where the tree is slowest (run full-4:
+# -0.134 ns at bank 2's A_DIN after the clock round). The setup margin of
+# this round is 0.4 ns: the clock round's repair ended at +0.140 ns on its
+# estimate and read -0.291 ns once routed, on the output queue's read
+# multiplexer, whose new nets the placement estimate reads short.
+$(BUILD)/5_5_eco_hold_slow.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_slow.spef $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP="setup hold" ECO_SETUP_MARGIN=0.4 ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=0 ECO_ROUTE=0 ECO_SOURCE=5_4_eco_clock.odb \
+		ECO_SOURCE_SPEF=5_4_eco_clock_slow.spef ECO_TARGET=5_5_eco_hold_slow.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold_slow)
+
+$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_5_eco_hold_slow.odb $(BUILD)/5_4_eco_clock_fast.spef $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_CAP_SCALE=0.88 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_5_eco_hold_slow.odb \
 		ECO_SOURCE_SPEF=5_4_eco_clock_fast.spef ECO_TARGET=5_5_eco_hold.odb \
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold)
 

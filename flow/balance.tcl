@@ -211,4 +211,4 @@ set times [lsort -real [dict values [balance_register_pins]]]
 puts $report [format "after: arrivals %.3f to %.3f ns (skew %.3f), %d buffers added" \
     [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] $balance_added]
 close $report
-utl::info FLW 90 "clock balance: $balance_added buffers, register arrivals [format %.3f [lindex $times 0]] to [format %.3f [lindex $times end]] ns"
+utl::info FLW 94 "clock balance: $balance_added buffers, register arrivals [format %.3f [lindex $times 0]] to [format %.3f [lindex $times end]] ns"

@@ -3,14 +3,14 @@ source [file join [file dirname [info script]] back.tcl]
 
 # ECO ON THE ROUTED DATABASE
 # Timed on extracted wires, at the corners of ECO_CORNERS. ECO_STEP lists
-# the repairs: clock (the clock balance of balance.tcl), hold (hold
-# repair) and setup (electrical limits and setup). The flow runs setup at
-# the slow corner, clock and setup again at the slow corner, and hold at
-# the fast corner, each round alone: with both corners in one session the
-# fast corner gets cfg_clk's slow latency up to its gate, and hold repair
-# then mends misses that neither corner alone has. One detailed route
-# follows the repairs. Only the nets whose pins changed or moved lose their
-# wires and are routed again.
+# the repairs: clock (the clock balance of balance.tcl), setup (electrical
+# limits and setup) and hold (hold repair), done in that order. The flow's
+# rounds: setup at slow; clock and setup at slow; setup and hold at slow,
+# then hold at fast, with one detailed route after the two. Each round has
+# one corner loaded: with both corners in one session the fast corner gets
+# cfg_clk's slow latency up to its gate, and hold repair then mends misses
+# that neither corner alone has. Only the nets whose pins changed or moved
+# lose their wires and are routed again.
 set steps $::env(ECO_STEP)
 set step [join $steps _]
 set corners $::env(ECO_CORNERS)
@@ -159,15 +159,16 @@ loads of [dict size $loads] nets buffered"
 if {"clock" in $steps} {
     source [file join $::env(FLOW) balance.tcl]
 }
-if {"hold" in $steps} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
-        -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
-}
 if {"setup" in $steps} {
     repair_electrical
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_electrical
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+}
+# Hold comes last, with no setup margin spent.
+if {"hold" in $steps} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+        -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 }
 report_stage_timing [file join $::env(REPORTS) eco_${tag}_repaired.txt]
 # Legalisation without the mirroring pass of the placement stages: on the
@@ -188,6 +189,24 @@ dict for {name items} $after {
     }
 }
 utl::info FLW 95 "$rerouted nets to route again after the $step repair at the corners $corners"
+
+# A round with ECO_ROUTE = 0 stops here and writes its database without
+# routing: the changed nets keep neither wires nor guides, so that the next
+# round's global route routes them and its detailed route takes them with
+# its own. The hold rounds go so, one at slow and one at fast, with one
+# detailed route.
+if {!$::env(ECO_ROUTE)} {
+    dict for {name items} $after {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            $net clearGuides
+        }
+    }
+    write_db [file join $::env(BUILD) $::env(ECO_TARGET)]
+    report_stage_timing [file join $::env(REPORTS) eco_${tag}_after.txt]
+    report_utilisation [file join $::env(REPORTS) eco_${tag}_after.txt]
+    exit
+}
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_eco_$tag.rpt]
 set route_args [list \
     -output_drc [file join $::env(REPORTS) eco_${tag}_drc.rpt] \
