@@ -141,8 +141,11 @@ export ECO_SKEW_BUFFER := sg13g2_buf_4
 export ECO_SKEW_PASSES := 2
 
 # FINAL VIEWS
-# The final views come from the ECO's hold round.
-export FINAL_SOURCE := 5_5_eco_hold.odb
+# The final views come from the ECO's clock round. The hold rounds (make
+# eco) are written, but the one at fast stopped in its detailed route on
+# run full-4 (DRT-0206, a connectivity error at an SRAM output's new
+# buffer net), so they are not in this chain yet.
+export FINAL_SOURCE := 5_4_eco_clock.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds

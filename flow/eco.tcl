@@ -65,7 +65,11 @@ set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 foreach layer {Metal4 Metal5 TopMetal1} {
     set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_UPPER)
 }
-global_route -congestion_iterations $::env(GRT_ITERATIONS) \
+# Nets that the round before left unrouted (ECO_ROUTE = 0) are routed
+# here; that route may leave a few gcells over capacity (run full-4's hold
+# round at fast: 4 gcells by one track each beside the queue), which the
+# detailed route then resolves.
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file [file join $::env(REPORTS) congestion_eco_${tag}_start.rpt]
 global_route -start_incremental
 # Placement wires are estimated and the extracted ones read over them: a
