@@ -9,7 +9,8 @@ full-2 is the first pass to a GDS, on the outline fixed at RTL freeze, with
 the flow of commit 4f949c5 (detailed route on 14 threads) and the final
 views taken from 5_2_route.odb, as the commit after it sets. full-3 is the
 third pass, with the flow of commit 102de81 on 6 threads (detailed route
-on 12) and the final views taken from 5_2_route.odb.
+on 12) and the final views taken from 5_2_route.odb. full-3e and full-4
+are ECO rounds on full-3's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +92,15 @@ on 12) and the final views taken from 5_2_route.odb.
      - -0.604 (sign-off)
      - -24.27 (sign-off)
      - -0.051 (fast, sign-off)
+     - 0
+     - 0
+     - 74,375
+     - 0.989
+   * - full-4
+     - ECO clock round, GDS and sign-off
+     - -0.291 (sign-off)
+     - -1.534 (sign-off)
+     - -0.134 (slow, sign-off)
      - 0
      - 0
      - 74,375
@@ -773,6 +783,120 @@ Own checks on full-3e: scan_shift, reset_sim, loop_cycles (7), utilisation
 5,976 trunk shapes off Metal4 and Metal5 and 4 padded cells without a free
 site.
 
+full-4: clock balance and hold rounds on full-3e
+------------------------------------------------
+
+The flow of commits 9c9f635 to 495afd9 on 6 threads (detailed route on
+12), on full-3e's 5_3_eco_setup, which the flow of commit f3916da made:
+``make -C flow eco_clock``, then ``make -C flow -j2 eco``. Each round read
+its source's wires extracted in a session of its own at its corner's
+capacitance scale (5_3_extract_slow, 84 s; 5_4_extract_slow and
+5_4_extract_fast).
+
+The clock round (5_4_eco_clock, at slow, 5,104 s) began at -0.604 ns
+(TNS -24.27), sign-off's figure for full-3e. Its clock balance saw the
+register arrivals at 3.057 to 3.933 ns (0.876 ns of skew) and put 13
+sg13g2_buf_4 in series at 10 places (two ahead of the register tree's
+first buffer, the rest on short trunk nets of both trees), which it
+judged to leave 0.539 ns. The electrical repair buffered 41 drivers and
+the slew-limited loads of 2 nets; ``repair_design`` then found 6 slew, 4
+fanout and 33 capacitance violations on its own estimate and put in 18
+buffers, and the second electrical pass the loads of one more net.
+``repair_timing`` (0.15 ns margin) found 384 endpoints, put in 231
+buffers, resized 107 cells and swapped pins on 134, ending at +0.140 ns on
+its estimate with hold at -0.145 ns. 2,391 nets lost their wires; the
+detailed route ran 15,005, 2,517, 2,061, 455, 88, 6, 6 and 0 violations;
+the antenna check found 32 nets, one round of diodes followed, and the
+route ran 2,738, 415, 311, 27, 2, 2 and 0. 3 nets were left over the
+antenna ratio, and the placement checks reported padded cells without
+their free site (DPL-0033). On its own extraction after the route: setup
+-0.291 ns (TNS -1.534) on the queue's read multiplexer
+(``u_output.read_select[33]_reg`` to ``g_slot[0].slot[66]_reg``, whose
+path runs through buffers that the round's ``repair_design`` put in and
+that the placement estimate read short), hold -0.134 ns at slow at bank
+2's ``A_DIN`` pins from the crossbar, 1 SRAM ``A_DOUT`` pin over its
+capacitance limit; 101,559 cells, 49.4% of the core.
+
+Register clock arrivals on 5_4_eco_clock at slow, extracted at 1.12 times
+the nominal capacitance (an analysis session, not an own check): 3.494 to
+3.935 ns over 10,036 flops, 0.442 ns of skew, against 3.057 to 3.933 ns
+on 5_3_eco_setup.
+
+The hold round at slow (5_5_eco_hold_slow, 452 s, with the setup margin
+raised to 0.4 ns) buffered 1 more driver, let ``repair_design`` put in 26
+buffers (2 slew, 11 fanout and 13 capacitance violations on its
+estimate), found 691 setup endpoints inside the margin and put in 357
+buffers, resized 309 cells and swapped pins on 283, ending at +0.152 ns
+on its estimate; hold repair then found 26 endpoints and put in 24
+buffers, ending at +0.035 ns. It wrote its database with 3,101 nets
+unrouted. The hold round at fast read it with 5_4's wires extracted at
+0.88: setup +1.021 ns and hold -0.06 ns there; its start route left 4
+gcells over capacity by one track and stopped (GRT-0116), and, started
+again with congestion allowed, it found 218 hold endpoints, put in 27
+buffers (+0.030 ns on its estimate) and sent 1,099 more nets to the
+detailed route. That route ran 15,765, 4,027 and 3,747 violations and
+stopped in its fourth iteration's post-processing with DRT-0206
+(checkConnectivity breaks on nets ``_001394_``, ``_001513_`` and
+``drive_net52308``, the net from bank 4's ``A_DOUT[52]`` to the clock
+round's new drive buffer, "1 pin not visited"), after 2,900 s. The hold
+rounds' databases are therefore not in the final chain, and their repairs
+are not in full-4's layout.
+
+Final views of full-4, from 5_4_eco_clock (6_final and 6_final_fast with
+the GDS, 267 s), extracted at sign-off's capacitance scales:
+
+.. code-block:: text
+
+   corner  setup WNS   setup TNS   hold WNS   hold TNS
+   slow     -0.291       -1.534     -0.134     -0.856
+   fast     +1.021        0.000     -0.127     -4.156
+
+Own checks on full-4 (``scripts/run_checks.sh``, on 6_final, with the
+SPEFs at sign-off's capacitance scales):
+
+.. code-block:: text
+
+   PASS scan_shift, reset_sim, loop_cycles (7)
+   PASS skew: worst 0.4417 ns at slow (limit 0.6 ns) over 10044 clock pins with 8 SRAMs
+        (slow 0.4417, fast 0.2077, typ 0.2723 ns)
+   PASS utilisation: 0.4944 of the core (limit 0.52), cells 1.5413 mm2 + 8 SRAMs 1.2008 mm2 over 5.5459 mm2
+   FAIL rules: trunk FAIL (6457 shapes off Metal4/Metal5 on 2829 trunk nets, 48824 pin access shapes);
+        tracks PASS (0 shapes and 0 routing obstructions on 2305 tracks);
+        padding FAIL (17 of 13389 padded cells short of a free site, 0 unplaced)
+   PASS topmetal2
+
+Sign-off on full-4 (``signoff run signoff/qru.toml -j 12 --record``,
+signoff 1.6d), its lines as they had reported when this was recorded,
+shortened, with the pending rows' text left out:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, coverage, structure, placement, crossings,
+         equiv, grid, macros, mutants, gatesim, parasitics, corners, power,
+         exceptions, constrained, sdc, routing, rtl, ir, lvs
+   FAIL  antenna      0 of 1: 3 nets break an antenna rule: net30642 on Metal3 at
+                      u_bank_2.u_sram.u_macro/A_DIN[48] (ratio 424.27, at most 200.00),
+                      net35421 on Metal3 at place35420/A (211.90), net52326 on Metal3
+                      at _084390_/A (238.38)
+   OPEN  electrical   15 of 19: capacitance func and shift, slow and typ: 1 pin,
+                      u_bank_1.u_sram.u_macro/A_DOUT[6] 72.05 fF at slow, 64.86 fF at typ
+                      (at most 64)
+   OPEN  slack        34 of 42: setup func slow -0.29093 ns,
+                      u_output.read_select[33]_reg/Q to u_output.g_slot[0].slot[66]_reg/D,
+                      15 of 20808 endpoints, 1.534 ns in all; hold func slow -0.13373
+                      (16 endpoints), typ -0.11961 (28), fast -0.12702 (110), at SRAM
+                      A_DIN pins from u_xbar; shift mode alike; removal shift fast
+                      -0.022905 ns, axi_aresetn to u_regfile.irq_enable[3]_reg/RESET_B
+   FAIL  clocks       13 of 14: nothing fails under the pending row qru:clocks: remove the row
+   not reported yet   drc, record
+
+Against full-3e: setup TNS fell from 24.27 to 1.534 ns and the failing
+endpoints from 165 to 15; the capacitance misses from 41 pins to 1 and the
+slew misses from 10 to none; port skew passes, so the clocks row is now
+removed. Hold is worse, at the SRAM inputs that the delayed register tree
+now captures later, and the antenna check fails on the 3 nets that the
+clock round left. IR drop is 0.17% on VDD and 0.14% on VSS.
+
 Not run
 -------
 
@@ -790,4 +914,6 @@ edit, and the second stopped at the placement check after the fill
 (DPL-0033: 16 padded cells without their free site after the antenna
 round's diodes), after its detailed route had ended with no violation.
 That check is now reported without stopping the stage. The hold round has
-not run. The DRC check of full-3e had not ended when this was recorded.
+not run. The sign-off run on full-3e was stopped with its session while
+its DRC check was running: that check and the record were not reported,
+and ``runs/signoff.csv`` kept full-3's figures until full-4's run.

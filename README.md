@@ -10,20 +10,21 @@ bank crossbar, a sequencer and an AXI4-Lite register file.
 
 ![routed layout](runs/final.png)
 
-The picture is the final layout of run `full-3` (see `runs/runs.rst`): even
+The picture is the final layout of run `full-4` (see `runs/runs.rst`): even
 banks along the north edge in R0, odd banks along the south edge in MX, the
-corridor between banks 2/3 and 4/5, and the routed logic in the band. The
-ECO round of `full-3e` changes it only in detail.
+corridor between banks 2/3 and 4/5, and the routed logic in the band.
 
 ## Targets and results
 
-The figures come from run `full-3e`: the flow of commit f3916da with the
-final views taken from the ECO's setup round (5_3_eco_setup), which is
-what this commit's flow builds, and the `signoff run signoff/qru.toml` and
-own checks on its final layout. That run's DRC had not ended when this
-was committed; its row gives the figure of run `full-3`, the same layout
-before the ECO round (5_2_route), and says so.
-The function figures (bench, coverage, mutants) come from the `full-3e` run.
+The figures come from run `full-4`: the flow of commit 6b2b790 (whose
+clock round is that of commit 9c9f635) on full-3e's ECO setup round
+(5_3_eco_setup, which commit f3916da's flow made; this commit's flow would
+make that round again with its new parasitics handling), with the ECO's
+clock round (5_4_eco_clock) as the final views, and the `signoff run signoff/qru.toml` and own checks on its
+final layout. That run's DRC had not ended when this was committed; its
+row gives the figure of run `full-3`, the layout before the ECO rounds,
+and says so. The function figures (bench, coverage, mutants) come from the
+`full-4` run.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
 since. The outline is derived from the first pass's routed cell area of
@@ -34,19 +35,20 @@ since. The outline is derived from the first pass's routed cell area of
 | target | specification | measured | source |
 |---|---|---|---|
 | update throughput | at most 256 cycles per update | 227 | bench `+test=workload`, sign-off bench check |
-| read-rotate-write loop | at most 8 cycles | 7 on the final netlist | own check `scripts/loop_cycles.sh`, run `full-3e` |
-| core clock | 115 MHz at slow, 1.08 V, 125 C | setup WNS -0.604 ns, 165 endpoints, TNS -24.3 ns (sign-off slack) | run `full-3e` |
-| hold | met at every corner | -0.051 ns at fast, -0.037 ns at typical, -0.034 ns at slow (sign-off slack) | run `full-3e` |
-| skew within core_clk | at most 0.6 ns | 0.820 ns at slow (late arrivals, extracted) | own check, run `full-3e` |
-| cells | estimated 32,000 | 74,375 after synthesis (64,944 without buffers), 101,123 in the final layout | run `full-3e` |
-| utilisation | 52% of the routed design | 49.35% | own check, run `full-3e` |
+| read-rotate-write loop | at most 8 cycles | 7 on the final netlist | own check `scripts/loop_cycles.sh`, run `full-4` |
+| core clock | 115 MHz at slow, 1.08 V, 125 C | setup WNS -0.291 ns, 15 endpoints, TNS -1.53 ns (sign-off slack) | run `full-4` |
+| hold | met at every corner | -0.134 ns at slow, -0.120 ns at typical, -0.127 ns at fast (sign-off slack); removal -0.023 ns at fast in shift mode | run `full-4` |
+| skew within core_clk | at most 0.6 ns | 0.442 ns at slow, 0.208 at fast, 0.272 at typical | own check, run `full-4` |
+| cells | estimated 32,000 | 74,375 after synthesis (64,944 without buffers), 101,559 in the final layout | run `full-4` |
+| utilisation | 52% of the routed design | 49.44% | own check, run `full-4` |
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
-| routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | runs `full-3` and `full-3e` |
-| LVS | clean | clean | runs `full-3` and `full-3e` |
-| DRC | clean | clean (density not checked by the deck run); `full-3e`'s DRC had not ended at this commit | run `full-3` |
-| antenna | none over the kit's ratio | none (full-3: 4 nets over) | run `full-3e` |
-| IR drop | 3% of the supply | 0.17% on VDD, 0.13% on VSS, with the feed at the chip's TopMetal2 crossings | runs `full-3` and `full-3e` |
-| power | | 62.0 mW on the workload (full-3: 61.9 mW) | run `full-3e` |
+| routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | runs `full-3` and `full-4` |
+| LVS | clean | clean (the SRAMs as the kit's black boxes) | runs `full-3`, `full-3e` and `full-4` |
+| DRC | clean | clean on `full-3` (density not checked by the deck run); `full-4`'s DRC had not ended at this commit | run `full-3` |
+| antenna | none over the kit's ratio | 3 nets over (worst 424.27 against 200, at bank 2's `A_DIN[48]`) | run `full-4` |
+| port skew | at most 0.5 ns | met (sign-off clocks check) | run `full-4` |
+| IR drop | 3% of the supply | 0.17% on VDD, 0.14% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-4` |
+| power | | full-3e: 62.0 mW on the workload; `full-4`'s figure is written with its record | run `full-3e` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check |
 | mutants | 26 of 30 and 14 of 20 | pass, 2 survivors listed | sign-off mutants check |
 
@@ -65,39 +67,46 @@ Closed at this commit:
 - The flow from synthesis to GDS, rebuilt by `make signoff`: synthesis,
   floorplan, rules, power grid, scan, placement, clock tree, repair at each
   corner, global route without overflow and with antenna rounds, detailed
-  route to no violation with an antenna round, the ECO's setup round on
-  extracted wires with its own antenna round, final views (netlist, SPEF,
-  SDC) and the GDS.
-- Routing and antennas: sign-off's routing check passes on `full-3` and
-  `full-3e`, and its antenna check on `full-3e`. LVS passes on both, and
-  DRC on `full-3`.
+  route to no violation with an antenna round, the ECO's setup round and
+  its clock round on extracted wires, each with an antenna round, final
+  views (netlist, SPEF at each corner's capacitance scale, SDC) and the
+  GDS.
+- Clock skew and port skew: the ECO's clock balance brought the skew from
+  0.876 ns (full-3e, extracted at slow) to 0.442 ns, under the plan's
+  0.6 ns at every corner, and sign-off's port skew check passes.
+- Routing and LVS: sign-off's routing and LVS checks pass on `full-3`,
+  `full-3e` and `full-4`.
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
-  `tests/checks/selftest_phys.sh`. On `full-3e`, scan shift, the four-state
-  reset simulation, the loop, utilisation and TopMetal2 pass.
-- In `signoff run` on `full-3e`: lock, design, size, bench, placement,
-  structure, coverage, crossings, equiv, grid, macros, mutants, gatesim,
-  parasitics, corners, exceptions, constrained, sdc, power, routing, rtl,
-  ir and lvs pass, and antenna finds no net over the ratio (it failed only on its
-  pending row from `full-3`, now removed).
+  `tests/checks/selftest_phys.sh`. On `full-4`, scan shift, the four-state
+  reset simulation, the loop, skew, utilisation and TopMetal2 pass.
+- In `signoff run` on `full-4`, as far as it had reported at this commit:
+  lock, design, size, bench, coverage, structure, placement, crossings,
+  equiv, grid, macros, mutants, gatesim, parasitics, corners, power,
+  exceptions, constrained, sdc, routing, rtl, ir and lvs pass, and clocks
+  fails only on its pending row from `full-3e` (port skew now met).
 
 Open (each with its figure in `signoff/pending`):
 
 - The design is not signed off.
-- Timing: setup misses by 0.604 ns at slow (165 endpoints) on the output
-  queue's read multiplexer, which the ECO round routed again, and hold by
-  up to 51 ps at the queue's scan inputs; 10 slew and 41 capacitance pins
-  over the limits at slow, among them SRAM `A_DOUT` pins. The ECO's hold
-  round is written but has not run.
-- Port skew 0.516 ns against 0.5 ns on one input register.
-- `full-3e`'s DRC had not ended at this commit; on `full-3`, the layout
-  before the ECO round, it passes (the DRC run took 10,920 s, most of it in
-  two flat rule groups of well and latch-up rules, and notes that density
-  was not checked).
-- Skew 0.820 ns against 0.6 ns; the clock trunk leaves Metal4 and Metal5
-  on 5,976 shapes; 4 padded cells without a free site.
-- `runs/signoff.csv` holds the figures of run `full-3`, the layout before
-  the ECO round; the `full-3e` run had not ended at this commit.
+- Timing: setup misses by 0.291 ns at slow (15 endpoints) on the output
+  queue's read multiplexer into the output slots, and hold by up to
+  0.134 ns at SRAM `A_DIN` pins from the crossbar (110 endpoints at
+  fast), which the clock balance made later; removal misses by 23 ps at
+  fast in shift mode from `axi_aresetn`. The ECO's hold rounds are written
+  (`make -C flow eco`); on `full-4` the one at slow repaired setup and
+  hold on its own estimate, and the one at fast stopped in its detailed
+  route on DRT-0206, so neither is in the final layout.
+- Electrical: one SRAM output, bank 1's `A_DOUT[6]`, at 72.05 fF against
+  64 at slow (and 64.86 fF at typical).
+- Antenna: 3 nets over the ratio, left by the clock round's antenna round.
+- `full-4`'s DRC check had not reported at this commit; on `full-3`, the layout before the ECO rounds, DRC passes (the DRC run
+  took about three hours, most of it in two flat rule groups of well and
+  latch-up rules, and notes that density was not checked).
+- The clock trunk leaves Metal4 and Metal5 on 6,457 shapes beyond pin
+  access; 17 padded cells without a free site.
+- `runs/signoff.csv` holds the figures of run `full-3`; `full-4`'s run
+  writes its own when it ends.
 - The cell count is about twice the estimate of 32,000. Most of it is the
   rotator, the angle unit and the 64-word output queue.
 - Q drifts slowly from unitary, by about 0.3 LSB per update on the same
@@ -124,7 +133,8 @@ KLayout and Python 3 with numpy and pytest, with the IHP SG13G2 kit in
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make ci` | all of the above; `.ci/run` calls it |
 | `make layout` | the flow on to the routed database, final views and GDS |
-| `make -C flow eco` | both ECO rounds on the routed database (setup at slow, then hold at fast) |
+| `make -C flow eco_clock` | the ECO's setup and clock rounds on the routed database, which the final views take |
+| `make -C flow eco` | those and the hold rounds (setup and hold at slow, then hold at fast) |
 | `make power-sources` | rewrites `signoff/qru.power.toml`, the IR-drop feed points, from the power grid |
 | `make checks` | the project's own checks on the final layout |
 | `make signoff` | the layout, `signoff run signoff/qru.toml` and the own checks |
