@@ -142,8 +142,8 @@ export ECO_SKEW_PASSES := 2
 
 # FINAL VIEWS
 # The final views come from the ECO's clock round. The hold rounds (make
-# eco) are written, but the one at fast stopped in its detailed route on
-# run full-4 (DRT-0206, a connectivity error at an SRAM output's new
+# eco) are written, but on run full-4, sharing one detailed route, they
+# stopped in it (DRT-0206, a connectivity error at an SRAM output's new
 # buffer net), so they are not in this chain yet.
 export FINAL_SOURCE := 5_4_eco_clock.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -171,7 +171,7 @@ place: $(BUILD)/3_3_place_detail.odb $(REPORTS)/place.png
 cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_5_eco_hold.odb
+eco: $(BUILD)/5_6_eco_hold.odb
 eco_setup: $(BUILD)/5_3_eco_setup.odb
 eco_clock: $(BUILD)/5_4_eco_clock.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
@@ -262,22 +262,28 @@ $(BUILD)/5_4_eco_clock_fast.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl
 	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_fast.spef EXTRACT_CAP_SCALE=0.88 \
 		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_fast)
 
-# Setup and hold at slow, then hold at fast, in a session each, with one
+# Setup and hold at slow, then hold at fast, each round with its own
 # detailed route: the clock balance moved capture clocks later, and such
 # hold misses are widest at slow, where the tree is slowest (run full-4:
 # -0.134 ns at bank 2's A_DIN after the clock round). The setup margin of
-# this round is 0.4 ns: the clock round's repair ended at +0.140 ns on its
-# estimate and read -0.291 ns once routed, on the output queue's read
-# multiplexer, whose new nets the placement estimate reads short.
+# the slow round is 0.4 ns: the clock round's repair ended at +0.140 ns on
+# its estimate and read -0.291 ns once routed, on the output queue's read
+# multiplexer, whose new nets the placement estimate reads short. On
+# full-4 the two rounds shared one detailed route (the slow round with
+# ECO_ROUTE = 0), which stopped on DRT-0206 in the fast round.
 $(BUILD)/5_5_eco_hold_slow.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_slow.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP="setup hold" ECO_SETUP_MARGIN=0.4 ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=0 ECO_ROUTE=0 ECO_SOURCE=5_4_eco_clock.odb \
+	$(call run,ECO_STEP="setup hold" ECO_SETUP_MARGIN=0.4 ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_4_eco_clock.odb \
 		ECO_SOURCE_SPEF=5_4_eco_clock_slow.spef ECO_TARGET=5_5_eco_hold_slow.odb \
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold_slow)
 
-$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_5_eco_hold_slow.odb $(BUILD)/5_4_eco_clock_fast.spef $(FLOW)/eco.tcl $(BACK)
+$(BUILD)/5_5_eco_hold_slow_fast.spef: $(BUILD)/5_5_eco_hold_slow.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_5_eco_hold_slow.odb EXTRACT_SPEF=5_5_eco_hold_slow_fast.spef EXTRACT_CAP_SCALE=0.88 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_5_extract_fast)
+
+$(BUILD)/5_6_eco_hold.odb: $(BUILD)/5_5_eco_hold_slow.odb $(BUILD)/5_5_eco_hold_slow_fast.spef $(FLOW)/eco.tcl $(BACK)
 	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_CAP_SCALE=0.88 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_5_eco_hold_slow.odb \
-		ECO_SOURCE_SPEF=5_4_eco_clock_fast.spef ECO_TARGET=5_5_eco_hold.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold)
+		ECO_SOURCE_SPEF=5_5_eco_hold_slow_fast.spef ECO_TARGET=5_6_eco_hold.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_6_eco_hold)
 
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK)
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/final.tcl,6_final)
