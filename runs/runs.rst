@@ -842,6 +842,15 @@ round's new drive buffer, "1 pin not visited"), after 2,900 s. The hold
 rounds' databases are therefore not in the final chain, and their repairs
 are not in full-4's layout.
 
+The hold rounds were then started again with a detailed route each (the
+flow of commit 897035b, ``nice -n 10 make -C flow eco`` beside the sign-off
+run's DRC). The slow round repeated its repairs to the same figures and
+sent the same 3,101 nets to its own detailed route, which passed the
+iteration where the shared route had stopped and ran 20,698, 4,814, 4,055,
+1,444, 1,204, 1,121, 1,079, 851, 680, 586, 239, 44 and 28 violations in
+about two and a half hours; it was stopped in its 13th iteration with the
+session, so neither hold round has a database yet.
+
 Final views of full-4, from 5_4_eco_clock (6_final and 6_final_fast with
 the GDS, 267 s), extracted at sign-off's capacitance scales:
 

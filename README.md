@@ -95,8 +95,10 @@ Open (each with its figure in `signoff/pending`):
   fast), which the clock balance made later; removal misses by 23 ps at
   fast in shift mode from `axi_aresetn`. The ECO's hold rounds are written
   (`make -C flow eco`); on `full-4` the one at slow repaired setup and
-  hold on its own estimate, and the one at fast stopped in its detailed
-  route on DRT-0206, so neither is in the final layout.
+  hold on its own estimate, and the one at fast stopped in the detailed
+  route that they shared (DRT-0206). Started again with a detailed route
+  each, the slow round's route was at 28 violations in its 13th iteration
+  when it was stopped with the session, so neither is in the final layout.
 - Electrical: one SRAM output, bank 1's `A_DOUT[6]`, at 72.05 fF against
   64 at slow (and 64.86 fF at typical).
 - Antenna: 3 nets over the ratio, left by the clock round's antenna round.
