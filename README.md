@@ -21,9 +21,8 @@ clock round is that of commit 9c9f635) on full-3e's ECO setup round
 (5_3_eco_setup, which commit f3916da's flow made; this commit's flow would
 make that round again with its new parasitics handling), with the ECO's
 clock round (5_4_eco_clock) as the final views, and the `signoff run signoff/qru.toml` and own checks on its
-final layout. That run's DRC had not ended when this was committed; its
-row gives the figure of run `full-3`, the layout before the ECO rounds,
-and says so. The function figures (bench, coverage, mutants) come from the
+final layout, which ended with SIGNOFF FAIL (failed: antenna, and clocks
+on a stale pending row; open: slack, electrical). The function figures (bench, coverage, mutants) come from the
 `full-4` run.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
@@ -44,11 +43,11 @@ since. The outline is derived from the first pass's routed cell area of
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
 | routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | runs `full-3` and `full-4` |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | runs `full-3`, `full-3e` and `full-4` |
-| DRC | clean | clean on `full-3` (density not checked by the deck run); `full-4`'s DRC had not ended at this commit | run `full-3` |
+| DRC | clean | clean (density not checked by the deck run; the SRAMs as the kit's black boxes) | runs `full-3` and `full-4` |
 | antenna | none over the kit's ratio | 3 nets over (worst 424.27 against 200, at bank 2's `A_DIN[48]`) | run `full-4` |
 | port skew | at most 0.5 ns | met (sign-off clocks check) | run `full-4` |
 | IR drop | 3% of the supply | 0.17% on VDD, 0.14% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-4` |
-| power | | full-3e: 62.0 mW on the workload; `full-4`'s figure is written with its record | run `full-3e` |
+| power | | 62.2 mW on the workload (full-3e: 62.0 mW) | run `full-4` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check |
 | mutants | 26 of 30 and 14 of 20 | pass, 2 survivors listed | sign-off mutants check |
 
@@ -74,8 +73,10 @@ Closed at this commit:
 - Clock skew and port skew: the ECO's clock balance brought the skew from
   0.876 ns (full-3e, extracted at slow) to 0.442 ns, under the plan's
   0.6 ns at every corner, and sign-off's port skew check passes.
-- Routing and LVS: sign-off's routing and LVS checks pass on `full-3`,
-  `full-3e` and `full-4`.
+- Routing, LVS and DRC: sign-off's routing and LVS checks pass on
+  `full-3`, `full-3e` and `full-4`, and DRC on `full-3` and `full-4` (it
+  took 11,905 s on `full-4`, most of it in two flat rule groups, and notes
+  that density was not checked).
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
   `tests/checks/selftest_phys.sh`. On `full-4`, scan shift, the four-state
@@ -83,8 +84,9 @@ Closed at this commit:
 - In `signoff run` on `full-4`, as far as it had reported at this commit:
   lock, design, size, bench, coverage, structure, placement, crossings,
   equiv, grid, macros, mutants, gatesim, parasitics, corners, power,
-  exceptions, constrained, sdc, routing, rtl, ir and lvs pass, and clocks
-  fails only on its pending row from `full-3e` (port skew now met).
+  exceptions, constrained, sdc, routing, rtl, ir, lvs, drc and goals pass,
+  and clocks fails only on its pending row from `full-3e` (port skew now
+  met; the row is removed).
 
 Open (each with its figure in `signoff/pending`):
 
@@ -102,13 +104,9 @@ Open (each with its figure in `signoff/pending`):
 - Electrical: one SRAM output, bank 1's `A_DOUT[6]`, at 72.05 fF against
   64 at slow (and 64.86 fF at typical).
 - Antenna: 3 nets over the ratio, left by the clock round's antenna round.
-- `full-4`'s DRC check had not reported at this commit; on `full-3`, the layout before the ECO rounds, DRC passes (the DRC run
-  took about three hours, most of it in two flat rule groups of well and
-  latch-up rules, and notes that density was not checked).
 - The clock trunk leaves Metal4 and Metal5 on 6,457 shapes beyond pin
   access; 17 padded cells without a free site.
-- `runs/signoff.csv` holds the figures of run `full-3`; `full-4`'s run
-  writes its own when it ends.
+- `runs/signoff.csv` holds the figures of run `full-4`.
 - The cell count is about twice the estimate of 32,000. Most of it is the
   rotator, the angle unit and the 64-word output queue.
 - Q drifts slowly from unitary, by about 0.3 LSB per update on the same
