@@ -16,14 +16,15 @@ corridor between banks 2/3 and 4/5, and the routed logic in the band.
 
 ## Targets and results
 
-The figures come from run `full-4`: the flow of commit 6b2b790 (whose
-clock round is that of commit 9c9f635) on full-3e's ECO setup round
+The figures come from run `full-4`: the flow of commit 6b2b790 (whose clock
+round is that of commit 9c9f635) on full-3e's ECO setup round
 (5_3_eco_setup, which commit f3916da's flow made; this commit's flow would
 make that round again with its new parasitics handling), with the ECO's
-clock round (5_4_eco_clock) as the final views, and the `signoff run signoff/qru.toml` and own checks on its
-final layout, which ended with SIGNOFF FAIL (failed: antenna, and clocks
-on a stale pending row; open: slack, electrical). The function figures (bench, coverage, mutants) come from the
-`full-4` run.
+clock round (5_4_eco_clock) as the final views, and the `signoff run
+signoff/qru.toml` and own checks on its final layout, which ended with
+SIGNOFF FAIL (failed: antenna, and clocks on a stale pending row; open:
+slack, electrical). The function figures (bench, coverage, mutants) come
+from the `full-4` run.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
 since. The outline is derived from the first pass's routed cell area of
