@@ -581,10 +581,30 @@ The flow builds this structure as follows:
   takes them). Nets that a round changes are timed on placement wires
   until they are routed again. The rounds are: electrical limits and
   setup at the slow corner; the clock balance, electrical limits and setup
-  again at the slow corner; hold at the slow corner and then at the fast
-  corner, with one detailed route after both. The SRAMs' input hold, which
+  again at the slow corner; then the hold round at the slow corner, with
+  electrical limits and setup again, hold at both corners and delay cells
+  at the input ports. The SRAMs' input hold, which
   global route shows missed at the slow corner (third pass: -0.164 ns at
-  bank 5's ``A_DIN``), met at every corner once the wires were extracted.
+  bank 5's ``A_DIN``), met at every corner once the wires were extracted,
+  and missed again after the clock balance (run full-4: -0.134 ns at slow
+  and -0.127 ns at fast at bank 2's ``A_DIN``).
+- The hold round repairs the fast corner's hold at the slow corner, so
+  that it needs one detailed route. A session of its own at the fast
+  corner lists, in each mode, the endpoints under 0.05 ns of hold slack
+  there (hold views). The round at slow raises the hold uncertainty of
+  each listed endpoint's capture clock pin by what the repair at slow must
+  add for fast to reach 0.04 ns, taking a buffer's delay at fast as half
+  its delay at slow, and puts it back after the repair.
+- In scan shift every input port is timed against the mean arrival of
+  ``core_clk``, while the register file's registers are on ``cfg_clk``,
+  later by the divider's gate; their hold from the AXI inputs, and the
+  removal of their reset, then miss at the fast corner (run full-4, in our
+  own timing of its layout: up to -0.13 ns from ``axi_arvalid`` and
+  ``axi_awaddr``). Each AXI input and ``rst_n`` that the design reads
+  therefore gets a delay cell between the port and its input buffer, in
+  the hold round. In the functional mode these ports have 7 ns outside on
+  ``cfg_clk`` (the resets a bound of one period), so the delay costs no
+  setup there.
 - The clock balance works on extracted wires. Extracted, the output
   queue's 64 gated entry trees arrive up to 0.4 ns after the register tree
   (run full-3e: register arrivals from 3.06 to 3.93 ns at slow, 0.88 ns

@@ -18,6 +18,7 @@ export REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 export DESIGN_JSON := $(ROOT)/design.json
 export SDC_FUNC := $(ROOT)/constraints/qru_func.sdc
+export SDC_SHIFT := $(ROOT)/constraints/qru_shift.sdc
 export TOP := qru
 export TMPDIR := /tmp
 
@@ -122,12 +123,23 @@ export DRT_ANTENNA_ROUNDS := 1
 # at u_regfile.step_reg, which neither corner alone shows).
 export ECO_SETUP_MARGIN := 0.15
 export ECO_HOLD_MARGIN := 0.03
+# Hold at fast mended at slow (eco.tcl): the fast slack aimed at, the
+# SDC's hold uncertainty, and the slack under which a hold view lists an
+# endpoint.
+export ECO_HOLD_FAST_TARGET := 0.04
+export ECO_HOLD_UNCERTAINTY := 0.05
+export HOLD_VIEW_SLACK := 0.05
 export ECO_MAX_BUFFER_PERCENT := 5
 export ECO_DRT_END_ITERATION := 40
 export ECO_ROUTE := 1
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_DRIVE_BUFFER := sg13g2_buf_4
+# Input ports that get a delay cell in the hold round (eco.tcl, step
+# ports), and the setup slack below which a port keeps none.
+export ECO_DELAY_PORTS := axi_* rst_n
+export ECO_DELAY_CELL := sg13g2_dlygate4sd3_1
+export ECO_DELAY_SETUP_FLOOR := 1.5
 # Clock balance: every register within ECO_SKEW_TARGET of the latest
 # arrival at slow, under the plan's limit of 0.6 ns. One sg13g2_buf_4 in
 # series ahead of a trunk buffer of run full-3e's tree added 0.134 ns at
@@ -141,11 +153,8 @@ export ECO_SKEW_BUFFER := sg13g2_buf_4
 export ECO_SKEW_PASSES := 2
 
 # FINAL VIEWS
-# The final views come from the ECO's clock round. The hold rounds (make
-# eco) are written, but on run full-4, sharing one detailed route, they
-# stopped in it (DRT-0206, a connectivity error at an SRAM output's new
-# buffer net), so they are not in this chain yet.
-export FINAL_SOURCE := 5_4_eco_clock.odb
+# The final views come from the ECO's last round, the hold round.
+export FINAL_SOURCE := 5_5_eco_hold.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
@@ -171,7 +180,7 @@ place: $(BUILD)/3_3_place_detail.odb $(REPORTS)/place.png
 cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_6_eco_hold.odb
+eco: $(BUILD)/5_5_eco_hold.odb
 eco_setup: $(BUILD)/5_3_eco_setup.odb
 eco_clock: $(BUILD)/5_4_eco_clock.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
@@ -262,28 +271,33 @@ $(BUILD)/5_4_eco_clock_fast.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl
 	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_fast.spef EXTRACT_CAP_SCALE=0.88 \
 		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_fast)
 
-# Setup and hold at slow, then hold at fast, each round with its own
-# detailed route: the clock balance moved capture clocks later, and such
-# hold misses are widest at slow, where the tree is slowest (run full-4:
-# -0.134 ns at bank 2's A_DIN after the clock round). The setup margin of
-# the slow round is 0.4 ns: the clock round's repair ended at +0.140 ns on
-# its estimate and read -0.291 ns once routed, on the output queue's read
-# multiplexer, whose new nets the placement estimate reads short. On
-# full-4 the two rounds shared one detailed route (the slow round with
-# ECO_ROUTE = 0), which stopped on DRT-0206 in the fast round.
-$(BUILD)/5_5_eco_hold_slow.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_slow.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP="setup hold" ECO_SETUP_MARGIN=0.4 ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_4_eco_clock.odb \
-		ECO_SOURCE_SPEF=5_4_eco_clock_slow.spef ECO_TARGET=5_5_eco_hold_slow.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold_slow)
+# Hold views at fast of the clock round's layout, one per mode, for the
+# hold round (hold_view.tcl).
+$(BUILD)/5_4_hold_fast_%.tsv: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_fast.spef $(FLOW)/hold_view.tcl $(BACK) $(SDC_SHIFT)
+	$(call run,HOLD_VIEW_SOURCE=5_4_eco_clock.odb HOLD_VIEW_SPEF=5_4_eco_clock_fast.spef HOLD_VIEW_MODE=$* \
+		HOLD_VIEW_TSV=5_4_hold_fast_$*.tsv $(OPENROAD) -no_init -exit $(FLOW)/hold_view.tcl,5_4_hold_fast_$*)
 
-$(BUILD)/5_5_eco_hold_slow_fast.spef: $(BUILD)/5_5_eco_hold_slow.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_5_eco_hold_slow.odb EXTRACT_SPEF=5_5_eco_hold_slow_fast.spef EXTRACT_CAP_SCALE=0.88 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_5_extract_fast)
-
-$(BUILD)/5_6_eco_hold.odb: $(BUILD)/5_5_eco_hold_slow.odb $(BUILD)/5_5_eco_hold_slow_fast.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP=hold ECO_CORNERS=fast ECO_CAP_SCALE=0.88 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_5_eco_hold_slow.odb \
-		ECO_SOURCE_SPEF=5_5_eco_hold_slow_fast.spef ECO_TARGET=5_6_eco_hold.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_6_eco_hold)
+# The hold round: electrical limits, setup and hold at slow, hold at fast
+# through the hold views, and delay cells at the input ports, with one
+# detailed route. Run full-4 missed hold after the clock round by up to
+# 0.134 ns at slow and 0.127 ns at fast (110 endpoints at fast, at bank 2's
+# A_DIN and at scan inputs). A round at fast of its own needs a second
+# detailed route of about an hour; with both corners in one session
+# cfg_clk takes the slow latency at fast (742 endpoints under 0.03 ns at
+# fast against 246 with fast alone, on full-4's layout); and a plain hold
+# margin of 0.35 ns at slow, enough for fast, put 1,773 hold buffers on
+# 2,327 endpoints. The setup margin is 0.2 ns: the clock round's repair
+# ended at +0.140 ns on its estimate and read -0.291 ns once routed, on new
+# nets of the output queue's read multiplexer; a slow round at 0.4 ns
+# (3,101 nets to route again) had not converged after 13 iterations of its
+# detailed route.
+$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_slow.spef \
+		$(BUILD)/5_4_hold_fast_func.tsv $(BUILD)/5_4_hold_fast_shift.tsv $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP="setup hold ports" ECO_SETUP_MARGIN=0.2 ECO_CORNERS=slow \
+		ECO_HOLD_VIEWS="5_4_hold_fast_func.tsv 5_4_hold_fast_shift.tsv" \
+		ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_4_eco_clock.odb \
+		ECO_SOURCE_SPEF=5_4_eco_clock_slow.spef ECO_TARGET=5_5_eco_hold.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold)
 
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK)
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/final.tcl,6_final)

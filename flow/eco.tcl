@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] back.tcl]
 # ECO ON THE ROUTED DATABASE
 # Timed on extracted wires, at the corners of ECO_CORNERS. ECO_STEP lists
 # the repairs: clock (the clock balance of balance.tcl), setup (electrical
-# limits and setup) and hold (hold repair), done in that order. The flow's
+# limits and setup), hold (hold repair) and ports (delay cells at input
+# ports for scan shift), done in that order. The flow's
 # rounds: setup at slow; clock and setup at slow; setup and hold at slow,
 # then hold at fast, with one detailed route after the two. Each round has
 # one corner loaded: with both corners in one session the fast corner gets
@@ -54,6 +55,13 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
+# Each placed cell's master before the repair (see the legalisation below).
+set masters {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
 # The routed database's guides were written before the detailed route's
 # antenna round, so they miss its diodes, and repair_design then stops on
 # a net whose global route reaches only some of its pins (RSZ-0074, second
@@ -169,16 +177,156 @@ if {"setup" in $steps} {
     repair_electrical
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }
+# FAST HOLD AT SLOW
+# A round at slow also mends the hold misses of the fast corner that the
+# hold views list (hold_view.tcl, one TSV per mode in ECO_HOLD_VIEWS):
+# each capture clock pin gets a hold uncertainty raised so that the repair
+# at slow adds enough delay for fast. An endpoint with slack f at fast and
+# s at slow needs 2 (ECO_HOLD_FAST_TARGET - f) ns more at slow, taking a
+# buffer's delay at fast as half of its delay at slow, within the 0.45 to
+# 0.5 of the kit's buffers and delay cells; so its clock pin gets the
+# SDC's hold uncertainty (ECO_HOLD_UNCERTAINTY) plus s + 2 (target - f) -
+# ECO_HOLD_MARGIN, the largest over the pin's endpoints. Endpoints from
+# the ports of the ports step, which get a delay cell, and output ports are
+# left out. The raised uncertainties are removed again after the repair.
+proc fast_hold_uncertainty {} {
+    set extra {}
+    set skipped 0
+    foreach file $::env(ECO_HOLD_VIEWS) {
+        set channel [open [file join $::env(BUILD) $file]]
+        gets $channel header
+        if {$header ne "mode\tslack\tstartpoint\tendpoint\tclock_pin"} {
+            utl::error FLW 104 "hold view $file has the header '$header'"
+        }
+        while {[gets $channel line] >= 0} {
+            lassign [split $line \t] mode fast start end clock_pin
+            if {$clock_pin eq "-" || [port_delayed $start]} {
+                incr skipped
+                continue
+            }
+            set pin [get_pins -quiet $end]
+            if {[llength $pin] != 1} {
+                utl::error FLW 105 "hold view endpoint $end is not one pin"
+            }
+            set slow [get_property $pin slack_min]
+            set need [expr {$slow + 2.0 * ($::env(ECO_HOLD_FAST_TARGET) - $fast) - $::env(ECO_HOLD_MARGIN)}]
+            if {$need > 0 && (![dict exists $extra $clock_pin] || [dict get $extra $clock_pin] < $need)} {
+                dict set extra $clock_pin $need
+            }
+        }
+        close $channel
+    }
+    set largest 0.0
+    dict for {clock_pin need} $extra {
+        set_clock_uncertainty -hold [expr {$::env(ECO_HOLD_UNCERTAINTY) + $need}] [get_pins $clock_pin]
+        set largest [expr {max($largest, $need)}]
+    }
+    utl::info FLW 106 "fast hold: [dict size $extra] capture clock pins with raised hold uncertainty,\
+by up to [format %.3f $largest] ns; $skipped endpoints left to the ports step or at output ports"
+    return [dict keys $extra]
+}
+
+# A port of ECO_DELAY_PORTS that the ports step delays.
+proc port_delayed {start} {
+    global steps
+    if {!("ports" in $steps) || [llength [get_ports -quiet $start]] != 1} {
+        return 0
+    }
+    foreach pattern $::env(ECO_DELAY_PORTS) {
+        if {[string match $pattern $start]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Hold comes last, with no setup margin spent.
 if {"hold" in $steps} {
+    set raised {}
+    if {[info exists ::env(ECO_HOLD_VIEWS)]} {
+        set raised [fast_hold_uncertainty]
+    }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
         -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
+    foreach clock_pin $raised {
+        set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [get_pins $clock_pin]
+    }
+}
+
+# PORT DELAY (step ports)
+# In scan shift every functional input, the resets too, is timed against
+# the mean arrival of core_clk, while the register file's registers sit on
+# cfg_clk, later by the divider's gate; their hold from the AXI inputs and
+# the resets' removal then miss (run full-4: -0.023 ns removal at fast from
+# axi_aresetn; by our own timing of that layout in shift, up to -0.13 ns
+# hold at fast from axi_arvalid and axi_awaddr). A session times one mode,
+# and the functional one has these ports on cfg_clk with 7 ns outside and
+# the resets without a hold check, so hold repair does not see them. Each
+# input port of ECO_DELAY_PORTS gets a delay cell between the port and its
+# input buffer, unless its setup slack at the loaded corner is under
+# ECO_DELAY_SETUP_FLOOR.
+proc delay_ports {} {
+    set count 0
+    set unused {}
+    foreach port [get_ports $::env(ECO_DELAY_PORTS)] {
+        if {[get_property $port direction] ne "input"} {
+            continue
+        }
+        set name [get_full_name $port]
+        set net [get_nets -quiet $name]
+        set loads {}
+        if {[llength $net] == 1} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        if {[llength $loads] == 0} {
+            # A port that the design does not read (the AXI byte offset, the
+            # unused write data bits) has no path to delay.
+            lappend unused $name
+            continue
+        }
+        set slack [get_property $port slack_max]
+        if {$slack ne "INF" && $slack < $::env(ECO_DELAY_SETUP_FLOOR)} {
+            utl::warn FLW 99 "port $name keeps no delay cell: setup slack $slack ns"
+            continue
+        }
+        insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net $net \
+            -location [electrical_location $loads] -buffer_name port_delay -net_name port_delay_net
+        incr count
+    }
+    utl::info FLW 101 "$count input ports given a $::env(ECO_DELAY_CELL) delay cell;\
+[llength $unused] drive no cell: $unused"
+}
+if {"ports" in $steps} {
+    delay_ports
 }
 report_stage_timing [file join $::env(REPORTS) eco_${tag}_repaired.txt]
 # Legalisation without the mirroring pass of the placement stages: on the
 # routed database that pass flipped 45,155 cells, whose nets then all lost
 # their wires.
+# Only new and resized cells move: the cells that the repair left as they
+# were are locked around the legalisation. Unlocked, legalising the hold
+# round of run full-5 moved the neighbours of its 300 new cells, and 3,297
+# nets lost their wires; its detailed route was at 1,843 violations in its
+# fourth iteration. Locked, 1,174 nets did, and the route ended clean in
+# 16 minutes.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 source [file join $::env(FLOW) padding.tcl]
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 107 "legalised with [llength $locked] unchanged cells locked"
+# A locked padded cell keeps no free site against a new neighbour (run
+# full-5: 39 padding misses after the locked pass), so a second pass with
+# every cell free mends those; the rest is legal already and stays.
 detailed_placement
 check_placement -verbose
 set after [net_pins]

@@ -911,6 +911,60 @@ clock round left. IR drop is 0.17% on VDD and 0.14% on VSS, power 62.2 mW
 (full-3e: 62.0 mW), and the DRC of full-4's layout is clean.
 ``runs/signoff.csv`` holds this run's figures.
 
+full-5: the hold round on full-4
+--------------------------------
+
+The flow of this commit on 6 threads (detailed route on 12), on full-4's
+5_4_eco_clock: ``make -C flow eco``, then ``make -C flow final gds``.
+
+Hold views at fast of 5_4_eco_clock (5_4_hold_fast_func and
+5_4_hold_fast_shift, 62 s each, its wires extracted at 0.88): 372
+endpoints under 0.05 ns in the functional mode and 403 in shift.
+
+The hold round (5_5_eco_hold, at slow, 3,110 s) began at -0.291 ns (TNS
+-1.534) and hold -0.134 ns, on 5_4's wires extracted at 1.12. The
+electrical repair buffered 1 driver; ``repair_design`` found 2 slew, 11
+fanout and 13 capacitance violations on its estimate and put in 26
+buffers. ``repair_timing`` (0.2 ns margin) found 329 endpoints, put in 102
+buffers, resized 92 cells and swapped pins on 97, ending at +0.188 ns on
+its estimate. The hold views raised the hold uncertainty of 317 capture
+clock pins, by up to 0.358 ns, and left out 31 endpoints (from the delayed
+ports); hold repair then found 312 endpoints at -0.440 ns and put in 74
+buffers, ending at +0.030 ns. 32 input ports got a delay cell, and 35 AXI
+inputs that the design does not read got none. Legalised with the 101,477
+unchanged cells locked and then once more with all free (max displacement
+25.8 um), 1,174 nets lost their wires. The detailed route ran 4,172, 877,
+766, 19 and 0 violations in 16 minutes; the antenna check found 16 nets,
+25 diodes went in, and the route ran 681, 84, 63 and 0. 2 nets stayed over
+the antenna ratio (``net30642`` on Metal3 at bank 0's ``A_DIN[48]``,
+ratio 447.31; ``u_xbar.hold_even[24]``), and the placement checks after the
+diodes reported 8 padded cells without their free site (DPL-0033). On
+its own extraction after the route, at slow: setup -0.116 ns (TNS -0.923)
+on the output queue's read multiplexer
+(``u_output.read_select[10]_reg`` to ``g_slot[0].slot[15]_reg``) and in
+the rotator (``u1_0[0]_reg`` to ``carry_y_imag_1[16]_reg``), hold
++0.150 ns, and bank 4's ``A_DOUT[17]`` at its capacitance limit; 102,033
+cells, 49.6% of the core.
+
+Before it, the same round legalised without locking moved the
+neighbours of its new cells, and 3,297 nets lost their wires; its
+detailed route ran 20,685, 5,368, 4,521 and 1,843 violations in 35
+minutes and was stopped for the locked legalisation. The first locked
+attempt stopped at the placement check (39 padded cells without their
+free site next to locked neighbours), which the second legalisation pass
+mends. An earlier start with a plain hold margin of 0.35 ns at slow found
+2,327 endpoints and put in 1,773 hold buffers, and stopped on an error in
+the port step; that margin was not used.
+
+Final views of full-5, from 5_5_eco_hold (6_final and 6_final_fast with
+the GDS, 289 s), extracted at sign-off's capacitance scales:
+
+.. code-block:: text
+
+   corner  setup WNS   setup TNS   hold WNS   hold TNS
+   slow     -0.116       -0.923     +0.150      0.000
+   fast     +1.019        0.000     +0.024      0.000
+
 Not run
 -------
 
