@@ -16,11 +16,14 @@ corridor between banks 2/3 and 4/5, and the routed logic in the band.
 
 ## Targets and results
 
-The figures come from run `full-4`: the flow of commit 6b2b790 (whose clock
-round is that of commit 9c9f635) on full-3e's ECO setup round
-(5_3_eco_setup, which commit f3916da's flow made; this commit's flow would
-make that round again with its new parasitics handling), with the ECO's
-clock round (5_4_eco_clock) as the final views, and the `signoff run
+The final views of this commit come from the ECO's hold round
+(5_5_eco_hold, run `full-5` in `runs/runs.rst`). On its own extraction
+after the route, `full-5` reads setup -0.116 ns at slow (TNS -0.923),
+hold +0.150 ns at slow and +0.024 ns at fast, and 2 nets over the antenna
+ratio; its `signoff run` had not ended at this commit. The table's figures
+come from run `full-4`: the flow of commit 6b2b790 (whose clock round is
+that of commit 9c9f635) on full-3e's ECO setup round, with the ECO's clock
+round (5_4_eco_clock) as the final views, and the `signoff run
 signoff/qru.toml` and own checks on its final layout, which ended with
 SIGNOFF FAIL (failed: antenna, and clocks on a stale pending row; open:
 slack, electrical). The function figures (bench, coverage, mutants) come
