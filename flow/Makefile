@@ -168,7 +168,7 @@ HEADERS := $(foreach folder,$(HEADERS),$(wildcard $(ROOT)/$(folder)/*.svh $(ROOT
 COMMON := $(FLOW)/load.tcl $(SDC_FUNC)
 BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl
 
-.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco_setup eco_clock eco final gds clean
+.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco_setup eco_clock eco eco_close final gds clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -182,6 +182,7 @@ route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_5_eco_hold.odb
 eco_setup: $(BUILD)/5_3_eco_setup.odb
+eco_close: $(BUILD)/5_6_eco_close.odb
 eco_clock: $(BUILD)/5_4_eco_clock.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
@@ -271,11 +272,16 @@ $(BUILD)/5_4_eco_clock_fast.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl
 	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_fast.spef EXTRACT_CAP_SCALE=0.88 \
 		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_fast)
 
-# Hold views at fast of the clock round's layout, one per mode, for the
-# hold round (hold_view.tcl).
+# Hold views at fast, one per mode, for the hold round and the closing
+# round (hold_view.tcl).
+hold_view = $(call run,HOLD_VIEW_SOURCE=$(1).odb HOLD_VIEW_SPEF=$(1)_fast.spef HOLD_VIEW_MODE=$(2) \
+	HOLD_VIEW_TSV=$(notdir $@) $(OPENROAD) -no_init -exit $(FLOW)/hold_view.tcl,$(basename $(notdir $@)))
+
 $(BUILD)/5_4_hold_fast_%.tsv: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_fast.spef $(FLOW)/hold_view.tcl $(BACK) $(SDC_SHIFT)
-	$(call run,HOLD_VIEW_SOURCE=5_4_eco_clock.odb HOLD_VIEW_SPEF=5_4_eco_clock_fast.spef HOLD_VIEW_MODE=$* \
-		HOLD_VIEW_TSV=5_4_hold_fast_$*.tsv $(OPENROAD) -no_init -exit $(FLOW)/hold_view.tcl,5_4_hold_fast_$*)
+	$(call hold_view,5_4_eco_clock,$*)
+
+$(BUILD)/5_5_hold_fast_%.tsv: $(BUILD)/5_5_eco_hold.odb $(BUILD)/5_5_eco_hold_fast.spef $(FLOW)/hold_view.tcl $(BACK) $(SDC_SHIFT)
+	$(call hold_view,5_5_eco_hold,$*)
 
 # The hold round: electrical limits, setup and hold at slow, hold at fast
 # through the hold views, and delay cells at the input ports, with one
@@ -298,6 +304,29 @@ $(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_slo
 		ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_4_eco_clock.odb \
 		ECO_SOURCE_SPEF=5_4_eco_clock_slow.spef ECO_TARGET=5_5_eco_hold.odb \
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold)
+
+$(BUILD)/5_5_eco_hold_slow.spef: $(BUILD)/5_5_eco_hold.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_5_eco_hold.odb EXTRACT_SPEF=5_5_eco_hold_slow.spef EXTRACT_CAP_SCALE=1.12 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_5_extract_slow)
+
+$(BUILD)/5_5_eco_hold_fast.spef: $(BUILD)/5_5_eco_hold.odb $(FLOW)/extract.tcl $(BACK)
+	$(call run,EXTRACT_SOURCE=5_5_eco_hold.odb EXTRACT_SPEF=5_5_eco_hold_fast.spef EXTRACT_CAP_SCALE=0.88 \
+		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_5_extract_fast)
+
+# The closing round, after the hold round's route (run full-5: setup
+# -0.116 ns at slow on new nets of the queue's read multiplexer and the
+# rotator, which the legaliser had moved up to 124 um from where the repair
+# put them; 2 nets over the antenna ratio, one of them at bank 2's
+# A_DIN[48], which the diodes of three rounds have not mended): buffers at
+# macro inputs over the antenna ratio, then setup and hold twice, the
+# second pass on the first's legal places, and two antenna rounds.
+$(BUILD)/5_6_eco_close.odb: $(BUILD)/5_5_eco_hold.odb $(BUILD)/5_5_eco_hold_slow.spef \
+		$(BUILD)/5_5_hold_fast_func.tsv $(BUILD)/5_5_hold_fast_shift.tsv $(FLOW)/eco.tcl $(BACK)
+	$(call run,ECO_STEP="antenna setup hold" ECO_PASSES=2 ECO_SETUP_MARGIN=0.2 ECO_CORNERS=slow \
+		ECO_HOLD_VIEWS="5_5_hold_fast_func.tsv 5_5_hold_fast_shift.tsv" \
+		ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=2 ECO_SOURCE=5_5_eco_hold.odb \
+		ECO_SOURCE_SPEF=5_5_eco_hold_slow.spef ECO_TARGET=5_6_eco_close.odb \
+		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_6_eco_close)
 
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK)
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/final.tcl,6_final)

@@ -3,14 +3,16 @@ source [file join [file dirname [info script]] back.tcl]
 
 # ECO ON THE ROUTED DATABASE
 # Timed on extracted wires, at the corners of ECO_CORNERS. ECO_STEP lists
-# the repairs: clock (the clock balance of balance.tcl), setup (electrical
-# limits and setup), hold (hold repair) and ports (delay cells at input
-# ports for scan shift), done in that order. The flow's
-# rounds: setup at slow; clock and setup at slow; setup and hold at slow,
-# then hold at fast, with one detailed route after the two. Each round has
-# one corner loaded: with both corners in one session the fast corner gets
-# cfg_clk's slow latency up to its gate, and hold repair then mends misses
-# that neither corner alone has. Only the nets whose pins changed or moved
+# the repairs: clock (the clock balance of balance.tcl), antenna (buffers
+# at macro inputs over the antenna ratio), setup (electrical limits and
+# setup), hold (hold repair, with the fast corner's misses from the hold
+# views) and ports (delay cells at input ports for scan shift), done in
+# that order. The flow's rounds: setup at slow; clock and setup at slow;
+# the hold round at slow (setup, hold and ports); and the closing round at
+# slow (antenna, setup and hold, in two passes). Each round has one corner
+# loaded: with both corners in one session the fast corner gets cfg_clk's
+# slow latency up to its gate, and hold repair then mends misses that
+# neither corner alone has. Only the nets whose pins changed or moved
 # lose their wires and are routed again.
 set steps $::env(ECO_STEP)
 set step [join $steps _]
@@ -168,10 +170,7 @@ proc repair_electrical {} {
 loads of [dict size $loads] nets buffered"
 }
 
-if {"clock" in $steps} {
-    source [file join $::env(FLOW) balance.tcl]
-}
-if {"setup" in $steps} {
+proc repair_setup {} {
     repair_electrical
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_electrical
@@ -241,7 +240,7 @@ proc port_delayed {start} {
 }
 
 # Hold comes last, with no setup margin spent.
-if {"hold" in $steps} {
+proc repair_hold {} {
     set raised {}
     if {[info exists ::env(ECO_HOLD_VIEWS)]} {
         set raised [fast_hold_uncertainty]
@@ -296,10 +295,6 @@ proc delay_ports {} {
     utl::info FLW 101 "$count input ports given a $::env(ECO_DELAY_CELL) delay cell;\
 [llength $unused] drive no cell: $unused"
 }
-if {"ports" in $steps} {
-    delay_ports
-}
-report_stage_timing [file join $::env(REPORTS) eco_${tag}_repaired.txt]
 # Legalisation without the mirroring pass of the placement stages: on the
 # routed database that pass flipped 45,155 cells, whose nets then all lost
 # their wires.
@@ -309,25 +304,109 @@ report_stage_timing [file join $::env(REPORTS) eco_${tag}_repaired.txt]
 # nets lost their wires; its detailed route was at 1,843 violations in its
 # fourth iteration. Locked, 1,174 nets did, and the route ended clean in
 # 16 minutes.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalise_locked {} {
+    set locked {}
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    source [file join $::env(FLOW) padding.tcl]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 107 "legalised with [llength $locked] unchanged cells locked"
+    # A locked padded cell keeps no free site against a new neighbour (run
+    # full-5: 39 padding misses after the locked pass), so a second pass with
+    # every cell free mends those; the rest is legal already and stays.
+    detailed_placement
 }
-source [file join $::env(FLOW) padding.tcl]
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# ANTENNA PINS (step antenna)
+# A macro input that stays over the antenna ratio after the antenna rounds
+# (runs full-4 and full-5: bank 2's A_DIN[48], 424 on Metal3, which diodes
+# did not mend) gets a buffer beside it, so that the long wire ends at the
+# buffer's input, where the antenna round can put a diode. Other pins over
+# the ratio are left to this round's antenna rounds.
+proc buffer_antenna_pins {} {
+    set file [file join $::env(REPORTS) eco_antenna_start.tmp]
+    check_antennas -report_file $file
+    set channel [open $file]
+    set pins {}
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin [string map {\\ {}} $name]
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$pin eq ""} {
+                utl::error FLW 108 "antenna report line without a pin: $line"
+            }
+            dict set pins $pin 1
+        }
+    }
+    close $channel
+    file delete $file
+    set buffered 0
+    set others 0
+    foreach name [dict keys $pins] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {[llength $pin] != 1} {
+            utl::error FLW 109 "antenna pin $name is not one pin"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![[[$iterm getInst] getMaster] isBlock] || [get_property $pin direction] ne "input"} {
+            incr others
+            continue
+        }
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pin \
+            -location [electrical_location [list $pin]] -buffer_name antenna_buffer -net_name antenna_net
+        incr buffered
+    }
+    utl::info FLW 110 "antenna: $buffered macro input pins over the ratio buffered, $others other pins left to the antenna rounds"
 }
-utl::info FLW 107 "legalised with [llength $locked] unchanged cells locked"
-# A locked padded cell keeps no free site against a new neighbour (run
-# full-5: 39 padding misses after the locked pass), so a second pass with
-# every cell free mends those; the rest is legal already and stays.
-detailed_placement
+
+# THE REPAIRS
+# In that order: clock, setup, hold and ports, then legalisation. With
+# ECO_PASSES above 1, setup and hold are repaired again after each
+# legalisation, with the new nets' placement wires estimated where the
+# legaliser put their cells: locked neighbours can push a new cell away
+# from where the repair had it (run full-5: up to 124 um), and the repair
+# then read those nets short (full-5's round ended at +0.188 ns on its
+# estimate and read -0.116 ns once routed).
+if {"clock" in $steps} {
+    source [file join $::env(FLOW) balance.tcl]
+}
+if {"antenna" in $steps} {
+    buffer_antenna_pins
+}
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$pass > 1} {
+        estimate_parasitics -placement
+        read_extracted $source_spef $corners
+    }
+    if {"setup" in $steps} {
+        repair_setup
+    }
+    if {"hold" in $steps} {
+        repair_hold
+    }
+    if {$pass == 1 && "ports" in $steps} {
+        delay_ports
+    }
+    if {$pass == $passes} {
+        report_stage_timing [file join $::env(REPORTS) eco_${tag}_repaired.txt]
+    }
+    legalise_locked
+}
 check_placement -verbose
 set after [net_pins]
 set rerouted 0
