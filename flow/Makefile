@@ -245,10 +245,14 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK)
 		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_2_extract)
 
 # Each ECO round reads the database's wires extracted at its corner's
-# capacitance scale (1.12 at slow, 0.88 at fast), as sign-off takes them.
+# capacitance scale (1.12 at slow, 0.88 at fast), as sign-off takes them:
+# $(call extract,stage,scale,log) writes the target's SPEF from the stage's
+# database.
+extract = $(call run,EXTRACT_SOURCE=$(1).odb EXTRACT_SPEF=$(notdir $@) EXTRACT_CAP_SCALE=$(2) \
+	$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,$(3))
+
 $(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_2_route.odb EXTRACT_SPEF=5_2_route_slow.spef EXTRACT_CAP_SCALE=1.12 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_2_extract_slow)
+	$(call extract,5_2_route,1.12,5_2_extract_slow)
 
 $(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(FLOW)/eco.tcl $(BACK)
 	$(call run,ECO_STEP=setup ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_2_route.odb \
@@ -256,8 +260,7 @@ $(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef 
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_3_eco_setup)
 
 $(BUILD)/5_3_eco_setup_slow.spef: $(BUILD)/5_3_eco_setup.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_3_eco_setup.odb EXTRACT_SPEF=5_3_eco_setup_slow.spef EXTRACT_CAP_SCALE=1.12 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_3_extract_slow)
+	$(call extract,5_3_eco_setup,1.12,5_3_extract_slow)
 
 $(BUILD)/5_4_eco_clock.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup_slow.spef $(FLOW)/eco.tcl $(FLOW)/balance.tcl $(BACK)
 	$(call run,ECO_STEP="clock setup" ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_3_eco_setup.odb \
@@ -265,12 +268,10 @@ $(BUILD)/5_4_eco_clock.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup_sl
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_4_eco_clock)
 
 $(BUILD)/5_4_eco_clock_slow.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_slow.spef EXTRACT_CAP_SCALE=1.12 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_slow)
+	$(call extract,5_4_eco_clock,1.12,5_4_extract_slow)
 
 $(BUILD)/5_4_eco_clock_fast.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_4_eco_clock.odb EXTRACT_SPEF=5_4_eco_clock_fast.spef EXTRACT_CAP_SCALE=0.88 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_4_extract_fast)
+	$(call extract,5_4_eco_clock,0.88,5_4_extract_fast)
 
 # Hold views at fast, one per mode, for the hold round and the closing
 # round (hold_view.tcl).
@@ -306,12 +307,10 @@ $(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_slo
 		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold)
 
 $(BUILD)/5_5_eco_hold_slow.spef: $(BUILD)/5_5_eco_hold.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_5_eco_hold.odb EXTRACT_SPEF=5_5_eco_hold_slow.spef EXTRACT_CAP_SCALE=1.12 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_5_extract_slow)
+	$(call extract,5_5_eco_hold,1.12,5_5_extract_slow)
 
 $(BUILD)/5_5_eco_hold_fast.spef: $(BUILD)/5_5_eco_hold.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_5_eco_hold.odb EXTRACT_SPEF=5_5_eco_hold_fast.spef EXTRACT_CAP_SCALE=0.88 \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_5_extract_fast)
+	$(call extract,5_5_eco_hold,0.88,5_5_extract_fast)
 
 # The closing round, after the hold round's route (run full-5: setup
 # -0.116 ns at slow on new nets of the queue's read multiplexer and the

@@ -217,12 +217,11 @@ proc fast_hold_uncertainty {} {
     }
     set largest 0.0
     dict for {clock_pin need} $extra {
-        set_clock_uncertainty -hold [expr {$::env(ECO_HOLD_UNCERTAINTY) + $need}] [get_pins $clock_pin]
         set largest [expr {max($largest, $need)}]
     }
     utl::info FLW 106 "fast hold: [dict size $extra] capture clock pins with raised hold uncertainty,\
 by up to [format %.3f $largest] ns; $skipped endpoints left to the ports step or at output ports"
-    return [dict keys $extra]
+    return $extra
 }
 
 # A port of ECO_DELAY_PORTS that the ports step delays.
@@ -240,14 +239,23 @@ proc port_delayed {start} {
 }
 
 # Hold comes last, with no setup margin spent.
+# The raise is worked out once, on the slow slack of the layout that the
+# views timed; a later pass reuses it (worked out again on its own slow
+# slack, the closing round of run full-5 raised up to 0.925 ns in its
+# second pass, against 0.340 in its first).
 proc repair_hold {} {
-    set raised {}
-    if {[info exists ::env(ECO_HOLD_VIEWS)]} {
-        set raised [fast_hold_uncertainty]
+    if {![info exists ::fast_hold_extra]} {
+        set ::fast_hold_extra {}
+        if {[info exists ::env(ECO_HOLD_VIEWS)]} {
+            set ::fast_hold_extra [fast_hold_uncertainty]
+        }
+    }
+    dict for {clock_pin need} $::fast_hold_extra {
+        set_clock_uncertainty -hold [expr {$::env(ECO_HOLD_UNCERTAINTY) + $need}] [get_pins $clock_pin]
     }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
         -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
-    foreach clock_pin $raised {
+    dict for {clock_pin need} $::fast_hold_extra {
         set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [get_pins $clock_pin]
     }
 }
