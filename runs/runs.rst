@@ -965,6 +965,30 @@ the GDS, 289 s), extracted at sign-off's capacitance scales:
    slow     -0.116       -0.923     +0.150      0.000
    fast     +1.019        0.000     +0.024      0.000
 
+The closing round on full-5 (5_6_eco_close, the flow of commit d21a7ae,
+``nice -n 10 make -C flow -j2 eco_close`` beside full-5's sign-off run;
+hold views of 5_5 at fast: see its log) buffered bank 2's ``A_DIN[48]``
+ahead of the pin and left 1 other antenna pin to its antenna rounds. Its
+first pass buffered 1 driver over its capacitance limit, let
+``repair_design`` put in 4 buffers, found 203 setup endpoints and put in
+45 buffers, resized 33 cells and swapped pins on 76; the hold views raised
+84 capture clock pins by up to 0.340 ns and hold repair put in 18
+buffers. Its second pass, on the first's legal places, put in 62 setup
+buffers and resized 55 cells, and raised the same pins by up to 0.925 ns
+(the raise worked out again on the new slow slack against the views'
+stale fast slack; commit 879df33 reuses the first pass's raise) for 15
+more hold buffers. 538 nets lost their wires; the detailed route ran
+1,988, 422, 346 and 0 violations; the antenna check found 5 nets, one
+round of diodes followed and left none. On its own extraction: setup
+-0.095 ns (TNS -0.373) on the rotator (``u1_0[0]_reg`` to
+``carry_y_imag_1[16]_reg``, through an ``sg13g2_o21ai_1`` driving 68 fF at
+a slew of 1.04 ns, with the capture clock 0.33 ns before the launch clock)
+and the queue's read multiplexer, hold +0.155 ns, no antenna net. Its
+database was then lost: commit 879df33 edited eco.tcl while the session
+was reading it, the session stopped on the changed text after it had
+written the database, and make deleted the target of the failed recipe.
+It was started again on the flow of commit 879df33.
+
 Not run
 -------
 
