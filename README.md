@@ -99,8 +99,9 @@ Open (each with its figure in `signoff/pending`):
 - The closing round (`make -C flow eco_close`: buffers at macro inputs
   over the antenna ratio, then setup and hold in two passes) is written
   but not in the final chain. On `full-5` it left no antenna net and setup
-  at -0.095 ns on its own extraction; its database was lost (see
-  `runs/runs.rst`).
+  at -0.095 ns (TNS -0.376 ns) on its own extraction, in the rotator and
+  the queue's read multiplexer, with one buffer at 9 loads against the
+  fanout limit of 8; sign-off has not read it (see `runs/runs.rst`).
 - The clock trunk leaves Metal4 and Metal5 on 6,465 shapes beyond pin
   access; 5 padded cells without a free site.
 - `runs/signoff.csv` holds the figures of run `full-4` until full-5's
