@@ -134,6 +134,7 @@ KLayout and Python 3 with numpy and pytest, with the IHP SG13G2 kit in
 | `make layout` | the flow on to the routed database, final views and GDS |
 | `make -C flow eco_clock` | the ECO's setup and clock rounds on the routed database |
 | `make -C flow eco` | those and the hold round (electrical limits, setup and hold at slow, fast hold through the hold views, delay cells at the input ports), which the final views take |
+| `make -C flow eco_close` | the closing round on the hold round's database (not in the final chain) |
 | `make power-sources` | rewrites `signoff/qru.power.toml`, the IR-drop feed points, from the power grid |
 | `make checks` | the project's own checks on the final layout |
 | `make signoff` | the layout, `signoff run signoff/qru.toml` and the own checks |
