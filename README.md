@@ -10,7 +10,7 @@ bank crossbar, a sequencer and an AXI4-Lite register file.
 
 ![routed layout](runs/final.png)
 
-The picture is the final layout of run `full-4` (see `runs/runs.rst`): even
+The picture is the final layout of run `full-5` (see `runs/runs.rst`): even
 banks along the north edge in R0, odd banks along the south edge in MX, the
 corridor between banks 2/3 and 4/5, and the routed logic in the band.
 
@@ -20,8 +20,8 @@ The figures come from run `full-5` (see `runs/runs.rst`): the flow of
 commit e34ba2c, whose ECO hold round (5_5_eco_hold) ran on full-4's clock
 round and gives this commit's final views, with `signoff run
 signoff/qru.toml` (signoff 1.6d) and the own checks on its final layout.
-Its sign-off run was still in its DRC check at this commit; every other
-check had reported, as below. The function figures (bench, coverage, mutants)
+It ended SIGNOFF OPEN: every failing check is on the pending list
+(open: slack, electrical, antenna). The function figures (bench, coverage, mutants)
 come from the same run.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
@@ -42,12 +42,12 @@ since. The outline is derived from the first pass's routed cell area of
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
 | routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | run `full-5` |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | run `full-5` |
-| DRC | clean | running on `full-5` at this commit; clean on `full-4` (density not checked by the deck run; the SRAMs as the kit's black boxes) | run `full-4` |
+| DRC | clean | clean, 12,340 s (density not checked by the deck run; the SRAMs as the kit's black boxes) | run `full-5` |
 | antenna | none over the kit's ratio | 2 nets over (424.27 against 200 at bank 2's `A_DIN[48]`, 225.05 at `place33754/A`) | run `full-5` |
 | electrical | Liberty limits | 1 pin over: bank 4's `A_DOUT[17]` at 68.23 fF against 64 at slow | run `full-5` |
 | port skew | at most 0.5 ns | met (sign-off clocks check) | run `full-5` |
 | IR drop | 3% of the supply | 0.17% on VDD, 0.15% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-5` |
-| power | | 62.2 mW on the workload | run `full-4` |
+| power | | 62.3 mW on the workload (full-4: 62.2 mW) | run `full-5` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check, run `full-5` |
 | mutants | 26 of 30 and 14 of 20 | pass, 2 survivors listed | sign-off mutants check, run `full-5` |
 
@@ -76,8 +76,8 @@ Closed at this commit:
   modes (full-4: -0.134 ns, 110 endpoints at fast).
 - Clock skew and port skew: 0.451 ns at slow, under the plan's 0.6 ns at
   every corner, and sign-off's port skew check passes.
-- Routing and LVS pass on `full-5`, as on `full-3`, `full-3e` and
-  `full-4`; DRC passed on `full-3` and `full-4`.
+- Routing, LVS and DRC pass on `full-5` (DRC took 12,340 s, and notes
+  that density was not checked), as on the earlier passes.
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
   `tests/checks/selftest_phys.sh`. On `full-5`, scan shift, the four-state
@@ -85,7 +85,7 @@ Closed at this commit:
 - In `signoff run` on `full-5`: lock, design, size, bench, coverage,
   structure, placement, crossings, equiv, grid, macros, mutants, gatesim,
   parasitics, corners, exceptions, constrained, clocks, sdc, power,
-  routing, rtl, ir and lvs pass.
+  routing, rtl, ir, lvs, drc and goals pass; the run ends SIGNOFF OPEN.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -104,8 +104,7 @@ Open (each with its figure in `signoff/pending`):
   fanout limit of 8; sign-off has not read it (see `runs/runs.rst`).
 - The clock trunk leaves Metal4 and Metal5 on 6,465 shapes beyond pin
   access; 5 padded cells without a free site.
-- `runs/signoff.csv` holds the figures of run `full-4` until full-5's
-  sign-off run ends.
+- `runs/signoff.csv` holds the figures of run `full-5`.
 - The cell count is about twice the estimate of 32,000. Most of it is the
   rotator, the angle unit and the 64-word output queue.
 - Q drifts slowly from unitary, by about 0.3 LSB per update on the same
