@@ -426,6 +426,37 @@ balanced and stitched by placement along the strip. The scan ports stand
 in the RTL with the outputs tied low and are rewired by the flow. The
 SRAMs are not scanned.
 
+Size
+----
+
+The planned size is 75,000 cells at synthesis. The first estimate was
+32,000 cells, and the first synthesis of the full-size design, with
+``MULTIPLIERS`` at 10, gave 74,375 cells (64,944 without ABC's buffers).
+Ten multipliers are the only legal value, because fewer would break the
+rotator's 8-cycle loop, so the planned size follows the synthesis and the
+design is neither padded nor cut to meet the estimate. Three units hold
+most of the cells. The counts are from the placed database of run place-3
+(75,084 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - share
+   * - rotator (ten multipliers and the adders)
+     - 30,248
+     - 40%
+   * - output queue (64 entries of 5,039 flops and the read multiplexer)
+     - 14,469
+     - 19%
+   * - angle unit (three shared multipliers)
+     - 14,034
+     - 19%
+   * - crossbar, input, register file, sequencer and bank ports
+     - 16,333
+     - 22%
+
 Floorplan
 ---------
 

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# Planned cells at synthesis, corrected from the estimate of 32,000 to the
+# first synthesis of the full-size design (74,375 cells with MULTIPLIERS = 10)
+cells = 75000
 
 [limits]
 ir_drop_pct = 3
@@ -68,3 +70,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_update_cycles"
 max = 256
+
+# OUTLINE
+# Fixed at RTL freeze: 52% utilisation of the first full pass's routed cells
+# and the eight SRAMs gives a 4405.92 x 1258.74 um core in a 4426.08 x 1281.42 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 5672000

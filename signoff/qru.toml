@@ -18,6 +18,11 @@ sdc = ["constraints/qru_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's main DRC rules, as a release of over 10,000 cells runs them.
+# With the extra rules as well, the deck took 12,340 s on this die.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
