@@ -58,6 +58,8 @@ export CLOCK_TRUNK_LAYERS := Metal4 Metal5
 
 # PLACEMENT
 export SCAN_CHAINS := 8
+# SRAM output capture flops, at their pins, in this many rows
+export PORT_REGISTER_ROWS := 2
 export PLACE_DENSITY := 0.5
 export PLACE_TIMING_DRIVEN := 1
 export PLACE_ROUTABILITY_DRIVEN := 1
@@ -83,6 +85,15 @@ export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE := 100
 export HOLD_MARGIN := 0.08
+# Setup after the tree is repaired with a margin for what the routed wires
+# take: run full-3's tree ended at +0.051 ns on placement wires and read
+# -0.632 ns once extracted at 1.12 times the kit's capacitance, of which
+# about 0.3 ns came from the clock balance that the ECO mends.
+export CTS_SETUP_MARGIN := 0.35
+# Repair from the tree on holds data nets to this transition at slow, in
+# place of the kit's 2.5 ns: in run full-5 an sg13g2_o21ai_1 of the rotator
+# drove 68 fF at 1.04 ns on a missed path.
+export REPAIR_MAX_TRANSITION := 0.75
 export SRAM_CLOCK_BUFFER := sg13g2_buf_8
 export CTS_GATE_TOLERANCE := 0.1
 
@@ -115,23 +126,26 @@ export DRT_END_ITERATION := 40
 export DRT_ANTENNA_ROUNDS := 1
 
 # ECO
-# Three rounds on the routed database, each in a session with one corner
-# loaded: electrical limits and setup at the slow corner; then the clock
-# balance, electrical limits and setup again at the slow corner; then hold
-# at the fast corner. With both corners in one session the second pass's
-# hold repair read the slow latency of cfg_clk at the fast corner (-1.366 ns
-# at u_regfile.step_reg, which neither corner alone shows).
-export ECO_SETUP_MARGIN := 0.15
+# One round on the routed database, in a session with the slow corner
+# alone. With both corners in one session the second pass's hold repair
+# read the slow latency of cfg_clk at the fast corner (-1.366 ns at
+# u_regfile.step_reg, which neither corner alone shows). Run full-5's hold
+# round repaired setup to +0.188 ns at a margin of 0.2 ns on its estimate
+# and read -0.116 ns once routed.
+export ECO_SETUP_MARGIN := 0.2
 export ECO_HOLD_MARGIN := 0.03
 # Hold at fast mended at slow (eco.tcl): the fast slack aimed at, the
 # SDC's hold uncertainty, and the slack under which a hold view lists an
-# endpoint.
+# endpoint. The views are taken before the clock balance, which delays
+# early branches by up to two buffers (0.26 ns at slow), so they reach
+# that far.
 export ECO_HOLD_FAST_TARGET := 0.04
 export ECO_HOLD_UNCERTAINTY := 0.05
-export HOLD_VIEW_SLACK := 0.05
+export HOLD_VIEW_SLACK := 0.3
 export ECO_MAX_BUFFER_PERCENT := 5
 export ECO_DRT_END_ITERATION := 40
 export ECO_ROUTE := 1
+export ECO_ANTENNA_ROUNDS := 2
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_DRIVE_BUFFER := sg13g2_buf_4
@@ -143,9 +157,10 @@ export ECO_DELAY_SETUP_FLOOR := 1.5
 # Clock balance: every register within ECO_SKEW_TARGET of the latest
 # arrival at slow, under the plan's limit of 0.6 ns. One sg13g2_buf_4 in
 # series ahead of a trunk buffer of run full-3e's tree added 0.134 ns at
-# slow.
+# slow. At a target of 0.45 ns run full-5 missed setup in the rotator with
+# the capture clock 0.33 ns ahead of the launch clock.
 export CLOCK_PORT := clk
-export ECO_SKEW_TARGET := 0.45
+export ECO_SKEW_TARGET := 0.35
 export ECO_SKEW_GUARD := 0.03
 export ECO_SKEW_STEP := 0.13
 export ECO_SKEW_NET_SPAN := 150
@@ -153,8 +168,7 @@ export ECO_SKEW_BUFFER := sg13g2_buf_4
 export ECO_SKEW_PASSES := 2
 
 # FINAL VIEWS
-# The final views come from the ECO's last round, the hold round.
-export FINAL_SOURCE := 5_5_eco_hold.odb
+export FINAL_SOURCE := 5_3_eco.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
@@ -165,10 +179,11 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIG
 RTL := $(addprefix $(ROOT)/,$(RTL))
 HEADERS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['inc']))")
 HEADERS := $(foreach folder,$(HEADERS),$(wildcard $(ROOT)/$(folder)/*.svh $(ROOT)/$(folder)/*.vh))
-COMMON := $(FLOW)/load.tcl $(SDC_FUNC)
-BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl
+KIT := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB)
+COMMON := $(FLOW)/load.tcl $(SDC_FUNC) $(KIT)
+BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl $(FAST_LIB) $(SRAM_FAST_LIB) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco_setup eco_clock eco eco_close final gds clean
+.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco final gds clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -180,10 +195,7 @@ place: $(BUILD)/3_3_place_detail.odb $(REPORTS)/place.png
 cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_5_eco_hold.odb
-eco_setup: $(BUILD)/5_3_eco_setup.odb
-eco_close: $(BUILD)/5_6_eco_close.odb
-eco_clock: $(BUILD)/5_4_eco_clock.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
 
@@ -195,153 +207,164 @@ define run
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 endef
 
-$(BUILD)/1_synth.v: $(RTL) $(HEADERS) $(DESIGN_JSON) $(FLOW)/synth.tcl
+# STAGE STAMPS
+# A stage depends on the stamp of its inputs: the content of its upstream
+# files and scripts, the settings that its scripts read and its command.
+# The stamp is written anew only when that changed, so a checkout laid
+# anew over a kept build/ redoes nothing. The '+' runs it under make -n too.
+STAMPS := $(BUILD)/stamps
+stamp = +@$(PYTHON) $(FLOW)/stamp.py $@ --files $(1) --text '$(2)'
+
+FORCE:
+
+# Pattern stamps are kept like the others.
+.SECONDARY:
+
+# SYNTHESIS TO PLACEMENT
+$(STAMPS)/1_synth: FORCE
+	$(call stamp,$(RTL) $(HEADERS) $(DESIGN_JSON) $(FLOW)/synth.tcl $(SLOW_LIB) $(SRAM_SLOW_LIB))
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth
 	$(call run,$(YOSYS) -c $(FLOW)/synth.tcl,1_synth)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(COMMON)
+$(STAMPS)/2_floorplan: FORCE | $(BUILD)/1_synth.v
+	$(call stamp,$(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(COMMON))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/floorplan.tcl,2_floorplan)
 
-$(BUILD)/2_1_rules.odb: $(BUILD)/2_floorplan.odb $(FLOW)/rules.tcl $(FLOW)/padding.tcl $(COMMON)
+$(STAMPS)/2_1_rules: FORCE | $(BUILD)/2_floorplan.odb
+	$(call stamp,$(BUILD)/2_floorplan.odb $(FLOW)/rules.tcl $(FLOW)/padding.tcl $(COMMON))
+$(BUILD)/2_1_rules.odb: $(STAMPS)/2_1_rules
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/rules.tcl,2_1_rules)
 
-$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_rules.odb $(FLOW)/pdn.tcl $(COMMON)
+$(STAMPS)/2_2_pdn: FORCE | $(BUILD)/2_1_rules.odb
+	$(call stamp,$(BUILD)/2_1_rules.odb $(FLOW)/pdn.tcl $(COMMON))
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/2_2_pdn
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/pdn.tcl,2_2_pdn)
 
-$(BUILD)/3_1_scan.odb: $(BUILD)/2_2_pdn.odb $(FLOW)/scan.tcl $(COMMON)
+$(STAMPS)/3_1_scan: FORCE | $(BUILD)/2_2_pdn.odb
+	$(call stamp,$(BUILD)/2_2_pdn.odb $(FLOW)/scan.tcl $(COMMON))
+$(BUILD)/3_1_scan.odb: $(STAMPS)/3_1_scan
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/scan.tcl,3_1_scan)
 
-$(BUILD)/3_2_place_global.odb: $(BUILD)/3_1_scan.odb $(FLOW)/place_global.tcl $(FLOW)/padding.tcl $(COMMON)
+$(STAMPS)/3_2_place_global: FORCE | $(BUILD)/3_1_scan.odb
+	$(call stamp,$(BUILD)/3_1_scan.odb $(FLOW)/place_global.tcl $(FLOW)/padding.tcl $(PLATFORM_DIR)/setRC.tcl $(COMMON))
+$(BUILD)/3_2_place_global.odb: $(STAMPS)/3_2_place_global
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/place_global.tcl,3_2_place_global)
 
-$(BUILD)/3_3_place_detail.odb: $(BUILD)/3_2_place_global.odb $(FLOW)/place_detail.tcl $(FLOW)/padding.tcl $(COMMON)
+$(STAMPS)/3_3_place_detail: FORCE | $(BUILD)/3_2_place_global.odb
+	$(call stamp,$(BUILD)/3_2_place_global.odb $(FLOW)/place_detail.tcl $(FLOW)/padding.tcl $(PLATFORM_DIR)/setRC.tcl $(COMMON))
+$(BUILD)/3_3_place_detail.odb: $(STAMPS)/3_3_place_detail
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/place_detail.tcl,3_3_place_detail)
 
-$(REPORTS)/place.png: $(BUILD)/3_3_place_detail.odb $(FLOW)/picture.py
+$(STAMPS)/place_picture: FORCE | $(BUILD)/3_3_place_detail.odb
+	$(call stamp,$(BUILD)/3_3_place_detail.odb $(FLOW)/picture.py)
+$(REPORTS)/place.png: $(STAMPS)/place_picture
 	$(call run,$(PYTHON) $(FLOW)/picture.py $(BUILD)/3_3_place_detail.def $@,picture)
 
-$(BUILD)/4_1_tree.odb: $(BUILD)/3_3_place_detail.odb $(FLOW)/cts.tcl $(BACK)
+# CLOCK TREE
+$(STAMPS)/4_1_tree: FORCE | $(BUILD)/3_3_place_detail.odb
+	$(call stamp,$(BUILD)/3_3_place_detail.odb $(FLOW)/cts.tcl $(BACK))
+$(BUILD)/4_1_tree.odb: $(STAMPS)/4_1_tree
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/cts.tcl,4_1_tree)
 
-$(BUILD)/4_2_setup.odb: $(BUILD)/4_1_tree.odb $(FLOW)/cts_repair.tcl $(BACK)
-	$(call run,REPAIR_STEP=setup REPAIR_SOURCE=4_1_tree.odb REPAIR_TARGET=4_2_setup.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/cts_repair.tcl,4_2_setup)
+repair = REPAIR_STEP=$(1) REPAIR_SOURCE=$(2).odb REPAIR_TARGET=$(3).odb $(OPENROAD) -no_init -exit $(FLOW)/cts_repair.tcl
 
-$(BUILD)/4_3_hold.odb: $(BUILD)/4_2_setup.odb $(FLOW)/cts_repair.tcl $(BACK)
-	$(call run,REPAIR_STEP=hold REPAIR_SOURCE=4_2_setup.odb REPAIR_TARGET=4_3_hold.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/cts_repair.tcl,4_3_hold)
+$(STAMPS)/4_2_setup: FORCE | $(BUILD)/4_1_tree.odb
+	$(call stamp,$(BUILD)/4_1_tree.odb $(FLOW)/cts_repair.tcl $(BACK),$(call repair,setup,4_1_tree,4_2_setup))
+$(BUILD)/4_2_setup.odb: $(STAMPS)/4_2_setup
+	$(call run,$(call repair,setup,4_1_tree,4_2_setup),4_2_setup)
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_3_hold.odb $(FLOW)/cts_repair.tcl $(BACK)
-	$(call run,REPAIR_STEP=final REPAIR_SOURCE=4_3_hold.odb REPAIR_TARGET=4_cts.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/cts_repair.tcl,4_4_final)
+$(STAMPS)/4_3_hold: FORCE | $(BUILD)/4_2_setup.odb
+	$(call stamp,$(BUILD)/4_2_setup.odb $(FLOW)/cts_repair.tcl $(BACK),$(call repair,hold,4_2_setup,4_3_hold))
+$(BUILD)/4_3_hold.odb: $(STAMPS)/4_3_hold
+	$(call run,$(call repair,hold,4_2_setup,4_3_hold),4_3_hold)
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(FLOW)/route_global.tcl $(BACK)
+$(STAMPS)/4_cts: FORCE | $(BUILD)/4_3_hold.odb
+	$(call stamp,$(BUILD)/4_3_hold.odb $(FLOW)/cts_repair.tcl $(BACK),$(call repair,final,4_3_hold,4_cts))
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts
+	$(call run,$(call repair,final,4_3_hold,4_cts),4_4_final)
+
+# ROUTING
+$(STAMPS)/5_1_grt: FORCE | $(BUILD)/4_cts.odb
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/route_global.tcl $(BACK))
+$(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_global.tcl,5_1_grt)
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(FLOW)/route_detail.tcl $(BACK)
+$(STAMPS)/5_2_route: FORCE | $(BUILD)/5_1_grt.odb
+	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW)/route_detail.tcl $(BACK))
+$(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_detail.tcl,5_2_route)
 
-$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK)
-	$(call run,EXTRACT_SOURCE=5_2_route.odb EXTRACT_SPEF=5_2_route.spef \
-		$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,5_2_extract)
+# EXTRACTION AND HOLD VIEWS
+# The ECO reads the routed wires extracted at each corner's capacitance
+# scale (1.12 at slow, 0.88 at fast), as sign-off takes them. A hold view
+# lists the endpoints near a hold miss at fast, one mode a session
+# (hold_view.tcl).
+extract = EXTRACT_SOURCE=$(1).odb EXTRACT_SPEF=$(1)_$(2).spef EXTRACT_CAP_SCALE=$(3) \
+	$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl
+hold_view = HOLD_VIEW_SOURCE=$(1).odb HOLD_VIEW_SPEF=$(1)_fast.spef HOLD_VIEW_MODE=$(2) \
+	HOLD_VIEW_TSV=$(1)_hold_fast_$(2).tsv $(OPENROAD) -no_init -exit $(FLOW)/hold_view.tcl
 
-# Each ECO round reads the database's wires extracted at its corner's
-# capacitance scale (1.12 at slow, 0.88 at fast), as sign-off takes them:
-# $(call extract,stage,scale,log) writes the target's SPEF from the stage's
-# database.
-extract = $(call run,EXTRACT_SOURCE=$(1).odb EXTRACT_SPEF=$(notdir $@) EXTRACT_CAP_SCALE=$(2) \
-	$(OPENROAD) -no_init -exit $(FLOW)/extract.tcl,$(3))
+$(STAMPS)/5_2_route_slow: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK),$(call extract,5_2_route,slow,1.12))
+$(BUILD)/5_2_route_slow.spef: $(STAMPS)/5_2_route_slow
+	$(call run,$(call extract,5_2_route,slow,1.12),5_2_extract_slow)
 
-$(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK)
-	$(call extract,5_2_route,1.12,5_2_extract_slow)
+$(STAMPS)/5_2_route_fast: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb $(FLOW)/extract.tcl $(BACK),$(call extract,5_2_route,fast,0.88))
+$(BUILD)/5_2_route_fast.spef: $(STAMPS)/5_2_route_fast
+	$(call run,$(call extract,5_2_route,fast,0.88),5_2_extract_fast)
 
-$(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP=setup ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_2_route.odb \
-		ECO_SOURCE_SPEF=5_2_route_slow.spef ECO_TARGET=5_3_eco_setup.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_3_eco_setup)
+$(STAMPS)/5_2_hold_%: FORCE | $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_fast.spef
+	$(call stamp,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route_fast.spef $(FLOW)/hold_view.tcl $(BACK) $(SDC_SHIFT),$(call hold_view,5_2_route,$*))
+$(BUILD)/5_2_route_hold_fast_%.tsv: $(STAMPS)/5_2_hold_%
+	$(call run,$(call hold_view,5_2_route,$*),5_2_hold_fast_$*)
 
-$(BUILD)/5_3_eco_setup_slow.spef: $(BUILD)/5_3_eco_setup.odb $(FLOW)/extract.tcl $(BACK)
-	$(call extract,5_3_eco_setup,1.12,5_3_extract_slow)
+# ECO
+# One round on the routed database, at slow with the routed wires
+# extracted, and hold at fast through the hold views: the clock balance,
+# buffers at macro inputs over the antenna ratio, electrical limits, setup
+# and hold, and delay cells at the AXI inputs and rst_n, in two passes,
+# the second on the first's legal places; then one incremental route and
+# its antenna rounds. Run full-5 took four rounds of this (route, setup,
+# clock, hold) over 3.5 hours; the closing round that joined them ended
+# at -0.095 ns on its own extraction with no antenna net left.
+ECO_COMMAND := ECO_STEP="clock antenna setup hold ports" ECO_PASSES=2 ECO_CORNERS=slow ECO_CAP_SCALE=1.12 \
+	ECO_HOLD_VIEWS="5_2_route_hold_fast_func.tsv 5_2_route_hold_fast_shift.tsv" \
+	ECO_SOURCE=5_2_route.odb ECO_SOURCE_SPEF=5_2_route_slow.spef ECO_TARGET=5_3_eco.odb \
+	$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl
+ECO_INPUTS := $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef \
+	$(BUILD)/5_2_route_hold_fast_func.tsv $(BUILD)/5_2_route_hold_fast_shift.tsv
 
-$(BUILD)/5_4_eco_clock.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/5_3_eco_setup_slow.spef $(FLOW)/eco.tcl $(FLOW)/balance.tcl $(BACK)
-	$(call run,ECO_STEP="clock setup" ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_3_eco_setup.odb \
-		ECO_SOURCE_SPEF=5_3_eco_setup_slow.spef ECO_TARGET=5_4_eco_clock.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_4_eco_clock)
+$(STAMPS)/5_3_eco: FORCE | $(ECO_INPUTS)
+	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/balance.tcl $(BACK),$(ECO_COMMAND))
+$(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	$(call run,$(ECO_COMMAND),5_3_eco)
 
-$(BUILD)/5_4_eco_clock_slow.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl $(BACK)
-	$(call extract,5_4_eco_clock,1.12,5_4_extract_slow)
-
-$(BUILD)/5_4_eco_clock_fast.spef: $(BUILD)/5_4_eco_clock.odb $(FLOW)/extract.tcl $(BACK)
-	$(call extract,5_4_eco_clock,0.88,5_4_extract_fast)
-
-# Hold views at fast, one per mode, for the hold round and the closing
-# round (hold_view.tcl).
-hold_view = $(call run,HOLD_VIEW_SOURCE=$(1).odb HOLD_VIEW_SPEF=$(1)_fast.spef HOLD_VIEW_MODE=$(2) \
-	HOLD_VIEW_TSV=$(notdir $@) $(OPENROAD) -no_init -exit $(FLOW)/hold_view.tcl,$(basename $(notdir $@)))
-
-$(BUILD)/5_4_hold_fast_%.tsv: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_fast.spef $(FLOW)/hold_view.tcl $(BACK) $(SDC_SHIFT)
-	$(call hold_view,5_4_eco_clock,$*)
-
-$(BUILD)/5_5_hold_fast_%.tsv: $(BUILD)/5_5_eco_hold.odb $(BUILD)/5_5_eco_hold_fast.spef $(FLOW)/hold_view.tcl $(BACK) $(SDC_SHIFT)
-	$(call hold_view,5_5_eco_hold,$*)
-
-# The hold round: electrical limits, setup and hold at slow, hold at fast
-# through the hold views, and delay cells at the input ports, with one
-# detailed route. Run full-4 missed hold after the clock round by up to
-# 0.134 ns at slow and 0.127 ns at fast (110 endpoints at fast, at bank 2's
-# A_DIN and at scan inputs). A round at fast of its own needs a second
-# detailed route of about an hour; with both corners in one session
-# cfg_clk takes the slow latency at fast (742 endpoints under 0.03 ns at
-# fast against 246 with fast alone, on full-4's layout); and a plain hold
-# margin of 0.35 ns at slow, enough for fast, put 1,773 hold buffers on
-# 2,327 endpoints. The setup margin is 0.2 ns: the clock round's repair
-# ended at +0.140 ns on its estimate and read -0.291 ns once routed, on new
-# nets of the output queue's read multiplexer; a slow round at 0.4 ns
-# (3,101 nets to route again) had not converged after 13 iterations of its
-# detailed route.
-$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_clock.odb $(BUILD)/5_4_eco_clock_slow.spef \
-		$(BUILD)/5_4_hold_fast_func.tsv $(BUILD)/5_4_hold_fast_shift.tsv $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP="setup hold ports" ECO_SETUP_MARGIN=0.2 ECO_CORNERS=slow \
-		ECO_HOLD_VIEWS="5_4_hold_fast_func.tsv 5_4_hold_fast_shift.tsv" \
-		ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=1 ECO_SOURCE=5_4_eco_clock.odb \
-		ECO_SOURCE_SPEF=5_4_eco_clock_slow.spef ECO_TARGET=5_5_eco_hold.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_5_eco_hold)
-
-$(BUILD)/5_5_eco_hold_slow.spef: $(BUILD)/5_5_eco_hold.odb $(FLOW)/extract.tcl $(BACK)
-	$(call extract,5_5_eco_hold,1.12,5_5_extract_slow)
-
-$(BUILD)/5_5_eco_hold_fast.spef: $(BUILD)/5_5_eco_hold.odb $(FLOW)/extract.tcl $(BACK)
-	$(call extract,5_5_eco_hold,0.88,5_5_extract_fast)
-
-# The closing round, after the hold round's route (run full-5: setup
-# -0.116 ns at slow on new nets of the queue's read multiplexer and the
-# rotator, which the legaliser had moved up to 124 um from where the repair
-# put them; 2 nets over the antenna ratio, one of them at bank 2's
-# A_DIN[48], which the diodes of three rounds have not mended): buffers at
-# macro inputs over the antenna ratio, then setup and hold twice, the
-# second pass on the first's legal places, and two antenna rounds.
-$(BUILD)/5_6_eco_close.odb: $(BUILD)/5_5_eco_hold.odb $(BUILD)/5_5_eco_hold_slow.spef \
-		$(BUILD)/5_5_hold_fast_func.tsv $(BUILD)/5_5_hold_fast_shift.tsv $(FLOW)/eco.tcl $(BACK)
-	$(call run,ECO_STEP="antenna setup hold" ECO_PASSES=2 ECO_SETUP_MARGIN=0.2 ECO_CORNERS=slow \
-		ECO_HOLD_VIEWS="5_5_hold_fast_func.tsv 5_5_hold_fast_shift.tsv" \
-		ECO_CAP_SCALE=1.12 ECO_ANTENNA_ROUNDS=2 ECO_SOURCE=5_5_eco_hold.odb \
-		ECO_SOURCE_SPEF=5_5_eco_hold_slow.spef ECO_TARGET=5_6_eco_close.odb \
-		$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl,5_6_eco_close)
-
-$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK)
+# FINAL VIEWS
+$(STAMPS)/6_final: FORCE | $(BUILD)/$(FINAL_SOURCE)
+	$(call stamp,$(BUILD)/$(FINAL_SOURCE) $(FLOW)/final.tcl $(FLOW)/final_fast.tcl $(BACK))
+$(BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/final.tcl,6_final)
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/final_fast.tcl,6_final_fast)
 
-$(REPORTS)/final.png: $(BUILD)/6_final.odb $(FLOW)/picture.py
+$(STAMPS)/final_picture: FORCE | $(BUILD)/6_final.odb
+	$(call stamp,$(BUILD)/6_final.odb $(FLOW)/picture.py)
+$(REPORTS)/final.png: $(STAMPS)/final_picture
 	$(call run,$(PYTHON) $(FLOW)/picture.py $(BUILD)/6_final.def $@,final_picture)
 
 # The klayout technology finds the LEFs from the DEF's folder, so the DEF is
 # streamed where it was written.
-$(BUILD)/klayout.lyt: $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+$(STAMPS)/klayout: FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map)
+$(BUILD)/klayout.lyt: $(STAMPS)/klayout
 	$(PYTHON_EXE) $(ORFS_UTIL)/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $@ --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+$(STAMPS)/6_gds: FORCE | $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(SC_GDS) $(SRAM_GDS))
+$(BUILD)/6_final.gds: $(STAMPS)/6_gds
 	$(call run,klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def \
 		-rd in_files="$(SC_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \

@@ -18,11 +18,23 @@ proc read_corner_libraries {{corners {slow fast}}} {
     }
 }
 
+# Padding holds in every session, so that each legalisation keeps it,
+# the antenna rounds' diodes included.
 proc apply_back_settings {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
     set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
         -clock [join [list [lindex $::env(CLOCK_TRUNK_LAYERS) 0] [lindex $::env(CLOCK_TRUNK_LAYERS) end]] -]
+    source [file join $::env(FLOW) padding.tcl]
+}
+
+# The tighter transition limit holds only while repair_design runs, so the
+# checks and reports read the kit's limits. A design limit above the
+# kit's leaves the kit's in force.
+proc repair_data_nets {args} {
+    set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+    repair_design {*}$args
+    set_max_transition 100 [current_design]
 }
 
 # The SDC takes the mean clock arrival as the port reference once the tree

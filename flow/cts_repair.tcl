@@ -11,14 +11,14 @@ open_back_stage $::env(REPAIR_SOURCE) $corner
 estimate_parasitics -placement
 switch $step {
     setup {
-        repair_design -slew_margin 10 -cap_margin 10
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        repair_data_nets -slew_margin 10 -cap_margin 10
+        repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
     }
     hold {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
     }
     final {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+        repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_buffer_removal
     }
 }
 legalise

@@ -7,13 +7,11 @@ source [file join [file dirname [info script]] back.tcl]
 # at macro inputs over the antenna ratio), setup (electrical limits and
 # setup), hold (hold repair, with the fast corner's misses from the hold
 # views) and ports (delay cells at input ports for scan shift), done in
-# that order. The flow's rounds: setup at slow; clock and setup at slow;
-# the hold round at slow (setup, hold and ports); and the closing round at
-# slow (antenna, setup and hold, in two passes). Each round has one corner
-# loaded: with both corners in one session the fast corner gets cfg_clk's
-# slow latency up to its gate, and hold repair then mends misses that
-# neither corner alone has. Only the nets whose pins changed or moved
-# lose their wires and are routed again.
+# that order. The flow runs one round at slow with all of them. A round
+# has one corner loaded: with both corners in one session the fast corner
+# gets cfg_clk's slow latency up to its gate, and hold repair then mends
+# misses that neither corner alone has. Only the nets whose pins changed or
+# moved lose their wires and are routed again.
 set steps $::env(ECO_STEP)
 set step [join $steps _]
 set corners $::env(ECO_CORNERS)
@@ -172,7 +170,7 @@ loads of [dict size $loads] nets buffered"
 
 proc repair_setup {} {
     repair_electrical
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_data_nets -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_electrical
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }
@@ -188,9 +186,8 @@ proc repair_setup {} {
 # ECO_HOLD_MARGIN, the largest over the pin's endpoints. Endpoints from
 # the ports of the ports step, which get a delay cell, and output ports are
 # left out. The raised uncertainties are removed again after the repair.
-proc fast_hold_uncertainty {} {
-    set extra {}
-    set skipped 0
+proc hold_view_lines {} {
+    set lines {}
     foreach file $::env(ECO_HOLD_VIEWS) {
         set channel [open [file join $::env(BUILD) $file]]
         gets $channel header
@@ -198,22 +195,41 @@ proc fast_hold_uncertainty {} {
             utl::error FLW 104 "hold view $file has the header '$header'"
         }
         while {[gets $channel line] >= 0} {
-            lassign [split $line \t] mode fast start end clock_pin
-            if {$clock_pin eq "-" || [port_delayed $start]} {
-                incr skipped
-                continue
-            }
-            set pin [get_pins -quiet $end]
-            if {[llength $pin] != 1} {
-                utl::error FLW 105 "hold view endpoint $end is not one pin"
-            }
-            set slow [get_property $pin slack_min]
-            set need [expr {$slow + 2.0 * ($::env(ECO_HOLD_FAST_TARGET) - $fast) - $::env(ECO_HOLD_MARGIN)}]
-            if {$need > 0 && (![dict exists $extra $clock_pin] || [dict get $extra $clock_pin] < $need)} {
-                dict set extra $clock_pin $need
-            }
+            lappend lines [split $line \t]
         }
         close $channel
+    }
+    return $lines
+}
+
+proc hold_view_pin {end} {
+    set pin [get_pins -quiet $end]
+    if {[llength $pin] != 1} {
+        utl::error FLW 105 "hold view endpoint $end is not one pin"
+    }
+    return $pin
+}
+
+# The views are timed before this round's changes, the clock balance among
+# them. An endpoint's fast slack is moved by half of the change of its slow
+# slack since the round began (::hold_view_start), as for a buffer.
+proc fast_hold_uncertainty {} {
+    set extra {}
+    set skipped 0
+    foreach line [hold_view_lines] {
+        lassign $line mode fast start end clock_pin
+        if {$clock_pin eq "-" || [port_delayed $start]} {
+            incr skipped
+            continue
+        }
+        set slow [get_property [hold_view_pin $end] slack_min]
+        if {[dict exists $::hold_view_start $end]} {
+            set fast [expr {$fast + ($slow - [dict get $::hold_view_start $end]) / 2.0}]
+        }
+        set need [expr {$slow + 2.0 * ($::env(ECO_HOLD_FAST_TARGET) - $fast) - $::env(ECO_HOLD_MARGIN)}]
+        if {$need > 0 && (![dict exists $extra $clock_pin] || [dict get $extra $clock_pin] < $need)} {
+            dict set extra $clock_pin $need
+        }
     }
     set largest 0.0
     dict for {clock_pin need} $extra {
@@ -389,6 +405,15 @@ proc buffer_antenna_pins {} {
 # from where the repair had it (run full-5: up to 124 um), and the repair
 # then read those nets short (full-5's round ended at +0.188 ns on its
 # estimate and read -0.116 ns once routed).
+set ::hold_view_start {}
+if {[info exists ::env(ECO_HOLD_VIEWS)]} {
+    foreach line [hold_view_lines] {
+        set end [lindex $line 3]
+        if {[lindex $line 4] ne "-" && ![dict exists $::hold_view_start $end]} {
+            dict set ::hold_view_start $end [get_property [hold_view_pin $end] slack_min]
+        }
+    }
+}
 if {"clock" in $steps} {
     source [file join $::env(FLOW) balance.tcl]
 }
@@ -409,6 +434,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     if {$pass == 1 && "ports" in $steps} {
         delay_ports
+    }
+    # The setup and hold repairs can leave a net over the fanout limit
+    # (run full-5's closing round: fanout53031 at 9 loads), so each pass
+    # ends with the electrical repair.
+    if {"setup" in $steps || "hold" in $steps} {
+        repair_data_nets -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     }
     if {$pass == $passes} {
         report_stage_timing [file join $::env(REPORTS) eco_${tag}_repaired.txt]

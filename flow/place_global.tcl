@@ -4,6 +4,72 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BANK PORT REGISTERS
+# Each SRAM output's capture flop stands at its pin's edge, just outside
+# the halo, in PORT_REGISTER_ROWS rows taken in turn by bit, and is FIRM
+# from here on. Left to the placer, these flops drifted up to 280 um from
+# their pins, and bank 4's A_DOUT[17] went over the SRAM's 64 fF limit at
+# slow. A blockage one site wide on either side keeps their padding free,
+# and dont_touch keeps their size, which the blockages fit.
+set halo [expr {round($::env(HALO) * $dbu)}]
+set port_rows $::env(PORT_REGISTER_ROWS)
+set pinned 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+        continue
+    }
+    set box [$sram getBBox]
+    set placed {}
+    foreach iterm [$sram getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            continue
+        }
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] ne [[[[lindex $loads 0] getInst] getMaster] findMTerm D]} {
+            utl::error FLW 52 "[$sram getName]/A_DOUT\[$bit\] does not drive one flop's D pin"
+        }
+        set flop [[lindex $loads 0] getInst]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set below [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])}]
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {$below && [$row_box yMax] <= [$box yMin] - $halo} {
+                lappend rows [list [$row_box yMax] $row]
+            } elseif {!$below && [$row_box yMin] >= [$box yMax] + $halo} {
+                lappend rows [list [expr {-[$row_box yMin]}] $row]
+            }
+        }
+        set row [lindex [lsort -real -decreasing -index 0 $rows] [expr {$bit % $port_rows}] 1]
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set width [[$flop getMaster] getWidth]
+        set x [expr {[$row_box xMin] + round(($pin_x - $width / 2.0 - [$row_box xMin]) / $site) * $site}]
+        if {[dict exists $placed $row]} {
+            foreach other [dict get $placed $row] {
+                if {$x < [lindex $other 1] + 2 * $site && [lindex $other 0] < $x + $width + 2 * $site} {
+                    utl::error FLW 53 "[$flop getName] overlaps another port register of [$sram getName]"
+                }
+            }
+        }
+        dict lappend placed $row [list $x [expr {$x + $width}]]
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x [$row_box yMin]
+        $flop setPlacementStatus FIRM
+        $flop setDoNotTouch 1
+        odb::dbBlockage_create $block [expr {$x - $site}] [$row_box yMin] $x [$row_box yMax]
+        odb::dbBlockage_create $block [expr {$x + $width}] [$row_box yMin] [expr {$x + $width + $site}] [$row_box yMax]
+        incr pinned
+    }
+}
+utl::info FLW 54 "$pinned bank port registers placed at their SRAM pins"
 
 # GLOBAL PLACEMENT
 set placement_args [list -density $::env(PLACE_DENSITY)]
