@@ -52,9 +52,13 @@ layout:
 checks: layout
 	bash scripts/run_checks.sh
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: layout
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	bash scripts/run_checks.sh || status=1; \
 	exit $$status
 
