@@ -49,8 +49,8 @@ Estimator duties
 ----------------
 
 - Keep every correction inside the scaling bound of the interface note.
-- Reload a group's factors before about 400 updates of that group, because
-  Q drifts slowly from unitary (see the plan's section Accuracy).
+- Reload a group's factors at least every 40 updates of that group, as
+  given under Factor reload.
 - Reload every group after a core reset, which clears the loaded map.
 
 Views
@@ -59,3 +59,16 @@ Views
 The hand-off views (GDS, LEF abstract with the reserved tracks free,
 Liberty at the slow and fast corners, netlist, SPEF and SDC) are not built
 yet. The SDC for each mode is in ``constraints/``.
+
+Factor reload
+-------------
+
+The estimator reloads a group's factors at least every 40 updates of that
+group. A bias in the angle unit makes Q drift from unitary, and the error
+of Q*R against the sum of the corrections grows as well. The plan's
+section Accuracy bounds the two at 48 and 32 LSB and gives the command
+that measures them. Over 40 random runs the earliest passes of these
+bounds come after 51 and 64 updates, and within 40 updates the worst
+values are 39 and 31 LSB. A load takes 65 estimator words and a correction
+9, so reloads at this interval add about 18% to the estimator traffic of a
+group.

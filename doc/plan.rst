@@ -149,12 +149,133 @@ random data inside the scaling bound, 200 updates on 5 groups. An LSB is
      - 48 LSB
 
 R stays exactly upper triangular and every stored word below the diagonal
-stays exactly zero. Q drifts from unitary as updates of one group add up:
-abs(Q^H Q - I) is 30, 130 and 287 LSB after 100, 400 and 1,000 updates.
-Removing the table's interpolation bias moved c^2 + abs(s)^2 closer to 1.0
-on average but did not slow the drift in a 400-update run, so its cause is
-still open. Until it is found, the estimator must reload a group's factors
-before about 400 updates of that group.
+stays exactly zero.
+
+Q drifts from unitary as updates of one group add up, and the drift grows
+almost linearly with their number. We measure it with
+``PYTHONPATH=model python3 -m qru_model.drift``, which runs 1,000 updates
+of one group for each of the seeds 20 to 27 and takes about two minutes.
+The earlier figures of 30, 130 and 287 LSB came from a run whose script is
+not in the repository. Seed 20 of this script gives 41, 129 and 286 LSB.
+
+The cause is a bias in the angle unit. A rotation multiplies the squared
+norms of the two Q columns it acts on by c^2 + abs(s)^2, and over the
+angles of an update this is 1.0 + 0.056 LSB on average. With 14 rotations
+an update, the mean of diag(Q^H Q) grows by about 0.2 LSB an update, and
+the uneven growth of neighbouring columns spreads into the entries off the
+diagonal. The other candidates add no bias of note.
+
+- The rounding of the rotator's outputs changes the two squared norms by
+  -0.005 LSB a rotation, against +0.113 LSB from c and s. Ties occur in 17
+  of 179,200 rounded parts.
+- The clamp of c at 0x4000 never acts on the angles of an update.
+- The kept entry does not act on Q. Its magnitude is 0.04 LSB low on
+  average, which goes into R.
+
+The bias is the small remainder of three larger ones of opposite sign. We
+split it by running the angle procedure on the 5,600 angles of 400 updates
+(seed 20) with one step as built and every other step exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step as built
+     - mean c^2 + abs(s)^2 - 1, normative angle
+     - the same, unbiased angle
+   * - table and its interpolation
+     - +0.337 LSB
+     - -0.029 LSB
+   * - truncation of the mantissa, ``m >> 16``
+     - -0.157 LSB
+     - 0.000 LSB
+   * - truncation of abs(a), ``(mp*gp) >> 16``
+     - -0.116 LSB
+     - -0.001 LSB
+   * - rounding of a/abs(a), conj(b)/r, c and s
+     - -0.001 LSB
+     - -0.001 LSB
+   * - clamp of c at 0x4000
+     - 0.000 LSB
+     - 0.000 LSB
+   * - all steps as built
+     - +0.056 LSB
+     - -0.032 LSB
+
+The chord of the interpolation lies above the convex 1/sqrt, so both
+gains come out high, and c and s with them. The two truncations lower c
+alone. This is why removing the interpolation bias alone made the drift
+faster, not slower. The truncations' -0.27 LSB are then left, and Q
+shrinks instead of growing.
+
+The candidate fix is the model's switch
+``Slice(angle=arith.unbiased_angle)``, off by default. It lowers each
+table entry by the mean chord error, 2^16/i^2.5 + 64/i^1.5, where the
+second term covers the truncated interpolation fraction. It also rounds
+instead of truncating at ``m >> 16`` and ``(mp*gp) >> 16``. In the RTL
+this would be a new table and two rounding constants, with one more bit
+for mp. The RTL is frozen, so the chip keeps the normative angle, and the
+model keeps it by default, bit-exact to the RTL.
+
+The drift over seeds 20 to 27 is given below as the mean of the eight
+seeds, with the worst seed in brackets, in LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure and angle
+     - 100 updates
+     - 400 updates
+     - 1,000 updates
+   * - abs(Q^H Q - I), normative
+     - 44 (54)
+     - 124 (151)
+     - 312 (419)
+   * - abs(Q^H Q - I), unbiased table only
+     - 124 (138)
+     - 431 (459)
+     - 1,011 (1,083)
+   * - abs(Q^H Q - I), rounding only
+     - 123 (135)
+     - 499 (523)
+     - 1,367 (1,683)
+   * - abs(Q^H Q - I), unbiased
+     - 27 (35)
+     - 64 (89)
+     - 100 (135)
+   * - mean of diag(Q^H Q) - 1, normative
+     - +25 (+32)
+     - +95 (+124)
+     - +249 (+299)
+   * - mean of diag(Q^H Q) - 1, unbiased
+     - -7 (-19)
+     - -29 (-51)
+     - -45 (-80)
+   * - abs(Q'R' - A), normative
+     - 28 (40)
+     - 74 (91)
+     - 163 (186)
+   * - abs(Q'R' - A), unbiased
+     - 25 (29)
+     - 55 (64)
+     - 90 (123)
+
+With the fix the drift of Q grows close to the square root of the count,
+as rounding noise does. A small bias is left. For the 91% of angles whose
+inputs are 64 LSB or more, the fix centres c^2 + abs(s)^2 on 1.0 within
+0.001 LSB, but the angles on inputs under 64 LSB keep -0.36 LSB. These are
+first-sweep angles on the rounding noise of w, which a correction along a
+column of A leaves below that column.
+
+The bounds in the first table hold for 40 updates of a group, which is what
+the tests run. We ran seeds 20 to 59 for 100 updates each
+(``PYTHONPATH=model python3 -m qru_model.drift --seeds 40 --updates 100
+--angles rtl unbiased --bias-updates 0``). With the normative angle, the
+first seed to pass 48 LSB in abs(Q^H Q - I) does so after 51 updates, and
+the first to pass 32 LSB in abs(Q'R' - A) after 64. Within 40 updates the
+worst values are 38.7 and 30.5 LSB. The estimator must therefore reload a
+group's factors at least every 40 updates of that group. The fix alone
+would not lengthen this interval much, because abs(Q'R' - A) then passes
+32 LSB after 58 updates in the worst seed.
 
 Update
 ------

@@ -7,6 +7,7 @@ import pytest
 
 from qru_model import arith
 from qru_model import cases
+from qru_model import drift
 from qru_model import reference
 from qru_model import slice as qru
 from qru_model import stimulus
@@ -144,6 +145,31 @@ def test_angle_accuracy():
     assert worst_s <= 1.5
     assert worst_norm <= 3.0
     assert worst_kept <= 3.0
+
+
+def test_unbiased_angle_switch():
+    assert qru.Slice().angle is arith.angle
+    assert arith.unbiased_angle((123, -45), arith.ZERO) == arith.angle((123, -45), arith.ZERO)
+    rng = random.Random(13)
+    for _ in range(2000):
+        bits = rng.randint(1, 15)
+        parts = [rng.randint(-(1 << bits), (1 << bits) - 1) for _ in range(4)]
+        a = complex(parts[0], parts[1])
+        b = complex(parts[2], parts[3])
+        if b == 0 or a == 0:
+            continue
+        found = arith.unbiased_angle((parts[0], parts[1]), (parts[2], parts[3]))
+        radius = math.hypot(abs(a), abs(b))
+        s = a / abs(a) * b.conjugate() / radius
+        assert abs(found.c * LSB - abs(a) / radius) <= 1.5 * LSB
+        assert abs(complex(*found.s) * LSB - s) <= 1.5 * LSB
+        assert abs(drift.excess(found.c, found.s)) <= 3.0
+
+    # Mean of diag(Q^H Q) - 1 after 200 updates of one group
+    normative = drift.track(20, 200)[2][-1]
+    unbiased = drift.track(20, 200, arith.unbiased_angle)[2][-1]
+    assert normative > 25.0
+    assert abs(unbiased) < 0.3 * normative
 
 
 def test_rotation_inverts_pair():

@@ -71,8 +71,14 @@ def from_complex(value):
 
 TABLE = {index: round((1 << 20) / math.sqrt(index)) for index in range(64, 257)}
 
+# The chord of the convex 1/sqrt lies above it by 2^16/i^2.5 on average over
+# step i, and the truncated interpolation fraction adds 64/i^1.5.
+UNBIASED_TABLE = {index: round((1 << 20) / math.sqrt(index) - (1 << 16) / index ** 2.5
+                               - 64 / index ** 1.5)
+                  for index in range(64, 257)}
 
-def invsqrt(value):
+
+def invsqrt(value, table=TABLE, rounded=False):
     exponent = value.bit_length() - 32
     if exponent & 1:
         exponent += 1
@@ -82,8 +88,10 @@ def invsqrt(value):
         mantissa = value << -exponent
     index = mantissa >> 24
     fraction = (mantissa >> 12) & 0xFFF
-    step = TABLE[index] - TABLE[index + 1]
-    gain = TABLE[index] - ((step * fraction + 2048) >> 12)
+    step = table[index] - table[index + 1]
+    gain = table[index] - ((step * fraction + 2048) >> 12)
+    if rounded:
+        return gain, exponent, rnd(mantissa, 16)
     return gain, exponent, mantissa >> 16
 
 
@@ -94,7 +102,7 @@ class Angle(NamedTuple):
     saturated: bool
 
 
-def angle(a, b):
+def angle(a, b, table=TABLE, rounded=False):
     if b == ZERO:
         return Angle(ONE, ZERO, a, False)
 
@@ -107,7 +115,7 @@ def angle(a, b):
 
     power_a = a_real * a_real + a_imag * a_imag
     power = power_a + b_real * b_real + b_imag * b_imag
-    gain, exponent, mantissa = invsqrt(power)
+    gain, exponent, mantissa = invsqrt(power, table, rounded)
     y_real = rnd(b_real * gain, 16 + exponent // 2)
     y_imag = rnd(-b_imag * gain, 16 + exponent // 2)
     radius = rnd(mantissa * gain, 14 - exponent // 2)
@@ -117,10 +125,13 @@ def angle(a, b):
         phase_real = 1 << 16
         phase_imag = 0
     else:
-        gain_a, exponent_a, mantissa_a = invsqrt(power_a)
+        gain_a, exponent_a, mantissa_a = invsqrt(power_a, table, rounded)
         phase_real = rnd(a_real * gain_a, 16 + exponent_a // 2)
         phase_imag = rnd(a_imag * gain_a, 16 + exponent_a // 2)
-        magnitude_a = (mantissa_a * gain_a) >> 16
+        if rounded:
+            magnitude_a = rnd(mantissa_a * gain_a, 16)
+        else:
+            magnitude_a = (mantissa_a * gain_a) >> 16
         c = min(ONE, rnd(magnitude_a * gain, 18 + (exponent - exponent_a) // 2))
 
     s_real = rnd(phase_real * y_real - phase_imag * y_imag, 18)
@@ -128,6 +139,11 @@ def angle(a, b):
     kept, saturated = sat_entry(rnd(phase_real * radius, 18 + lift),
                                 rnd(phase_imag * radius, 18 + lift))
     return Angle(c, (s_real, s_imag), kept, saturated)
+
+
+def unbiased_angle(a, b):
+    """The angle with c^2 + abs(s)^2 centred on 1.0, which the RTL does not have."""
+    return angle(a, b, UNBIASED_TABLE, True)
 
 
 # ROTATOR

@@ -97,7 +97,7 @@ def rotate(q, r, line, found, feed_zero):
     return clamped
 
 
-def update(q, r, u, v):
+def update(q, r, u, v, angle=arith.angle):
     """Return the factors of Q*R + u*v^H and the number of clamped entries."""
     q = [list(line) for line in q]
     r = [list(line) for line in r]
@@ -113,7 +113,7 @@ def update(q, r, u, v):
     # FIRST SWEEP
     kept = w[LINES - 1]
     for line in range(LINES - 2, -1, -1):
-        found = arith.angle(w[line], kept)
+        found = angle(w[line], kept)
         saturations += found.saturated
         saturations += rotate(q, r, line, found, True)
         kept = found.kept
@@ -125,7 +125,7 @@ def update(q, r, u, v):
 
     # SECOND SWEEP
     for line in range(LINES - 1):
-        found = arith.angle(r[line][line], r[line + 1][line])
+        found = angle(r[line][line], r[line + 1][line])
         saturations += found.saturated
         saturations += rotate(q, r, line, found, False)
         r[line + 1][line] = arith.ZERO
@@ -151,7 +151,8 @@ class Message:
 
 
 class Slice:
-    def __init__(self):
+    def __init__(self, angle=arith.angle):
+        self.angle = angle
         self.banks = [[0] * (GROUPS * WORDS) for _ in range(BANKS)]
         self.loaded = [False] * GROUPS
         self.counters = dict.fromkeys(COUNTERS, 0)
@@ -233,7 +234,7 @@ class Slice:
             self.operations.append(Operation(KIND_DROPPED, group))
             return
         q, r = self.factors(group)
-        q, r, saturations = update(q, r, u, v)
+        q, r, saturations = update(q, r, u, v, self.angle)
         words = pack_factors(q, r)
         for bank in range(BANKS):
             self.banks[bank][group * WORDS:(group + 1) * WORDS] = words[bank]

@@ -107,10 +107,11 @@ Open (each with its figure in `signoff/pending`):
 - `runs/signoff.csv` holds the figures of run `full-5`.
 - The cell count is about twice the estimate of 32,000. Most of it is the
   rotator, the angle unit and the 64-word output queue.
-- Q drifts slowly from unitary, by about 0.3 LSB per update on the same
-  group (about 120 LSB after 400 updates), so the estimator must reload a
-  group's factors from time to time. The plan's section Accuracy gives the
-  figures.
+- Q drifts from unitary by about 0.25 LSB per update of one group, from a
+  bias of +0.056 LSB per rotation in the angle unit's c and s. The
+  estimator must reload a group's factors at least every 40 updates. The
+  plan's section Accuracy gives the cause, a candidate fix in the model
+  and the figures; the RTL keeps the frozen angle unit.
 - Two mutant survivors that change nothing at a port, listed with their
   reasons in `runs/runs.rst`.
 
