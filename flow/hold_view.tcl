@@ -20,9 +20,10 @@ set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_
 set channel [open [file join $::env(BUILD) $::env(HOLD_VIEW_TSV)] w]
 puts $channel "mode\tslack\tstartpoint\tendpoint\tclock_pin"
 foreach path $paths {
+    # An output port has no capture clock pin, and the property then names
+    # some other register's clock pin.
     set clock_pin [get_property $path endpoint_clock_pin]
-    if {$clock_pin eq ""} {
-        # An output port has no capture clock pin.
+    if {$clock_pin eq "" || ![string match */* [get_full_name [get_property $path endpoint]]]} {
         set clock_pin -
     }
     puts $channel [join [list $mode [format %.4f [get_property $path slack]] \
