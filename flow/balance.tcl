@@ -94,7 +94,12 @@ proc balance_insert {pins count} {
         incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
-    set loads [get_pins $pins]
+    # get_pins takes a database name with its escaped brackets only on its
+    # own, not inside a list.
+    set loads {}
+    foreach pin $pins {
+        lappend loads [get_pins $pin]
+    }
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins $loads -location $location \
             -buffer_name skew_buffer -net_name skew_net

@@ -11,8 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 # the halo, in PORT_REGISTER_ROWS rows taken in turn by bit, and is FIRM
 # from here on. Left to the placer, these flops drifted up to 280 um from
 # their pins, and bank 4's A_DOUT[17] went over the SRAM's 64 fF limit at
-# slow. A blockage one site wide on either side keeps their padding free,
-# and dont_touch keeps their size, which the blockages fit.
+# slow. A blockage one site wide on either side keeps their padding free.
+# The right one stands a site further out, for a resize to the next drive
+# strength, which is a site wider.
 set halo [expr {round($::env(HALO) * $dbu)}]
 set port_rows $::env(PORT_REGISTER_ROWS)
 set pinned 0
@@ -54,7 +55,7 @@ foreach sram [$block getInsts] {
         set x [expr {[$row_box xMin] + round(($pin_x - $width / 2.0 - [$row_box xMin]) / $site) * $site}]
         if {[dict exists $placed $row]} {
             foreach other [dict get $placed $row] {
-                if {$x < [lindex $other 1] + 2 * $site && [lindex $other 0] < $x + $width + 2 * $site} {
+                if {$x < [lindex $other 1] + 3 * $site && [lindex $other 0] < $x + $width + 3 * $site} {
                     utl::error FLW 53 "[$flop getName] overlaps another port register of [$sram getName]"
                 }
             }
@@ -63,9 +64,8 @@ foreach sram [$block getInsts] {
         $flop setOrient [$row getOrient]
         $flop setLocation $x [$row_box yMin]
         $flop setPlacementStatus FIRM
-        $flop setDoNotTouch 1
         odb::dbBlockage_create $block [expr {$x - $site}] [$row_box yMin] $x [$row_box yMax]
-        odb::dbBlockage_create $block [expr {$x + $width}] [$row_box yMin] [expr {$x + $width + $site}] [$row_box yMax]
+        odb::dbBlockage_create $block [expr {$x + $width + $site}] [$row_box yMin] [expr {$x + $width + 2 * $site}] [$row_box yMax]
         incr pinned
     }
 }
