@@ -3,7 +3,7 @@ THREADS ?= 8
 CONFIG := signoff/qru.toml
 export TMPDIR := /tmp
 
-.PHONY: all test model cases units bench function early floorplan-check ci place power-sources layout checks signoff
+.PHONY: all test model cases units bench function early floorplan-check ci place power-sources layout views checks signoff
 
 all: place
 
@@ -45,6 +45,10 @@ power-sources: place
 
 layout:
 	$(MAKE) -C flow final gds THREADS=$(THREADS)
+
+# The hand-off views of the final layout and their own checks
+views: layout
+	$(MAKE) -C flow views THREADS=$(THREADS)
 
 # SIGN-OFF
 # The full sign-off run and the project's own checks on the final layout.

@@ -803,3 +803,18 @@ Port budgets count from the mean clock arrival at the registers. There are
 no multicycle paths. The reset inputs are bounded by ``set_max_delay`` with
 the hold check removed, because they enter synchronisers. The block is one
 flat level, so sign-off's timing is already flat timing.
+
+Hand-off views
+--------------
+
+The chip takes the block as a LEF abstract, Liberty models at the slow and
+fast corners, the final netlist, SPEF at each corner and the SDC of each
+mode, all built from the final layout by ``make views``. Two own checks
+hold them to the layout:
+
+- the abstract matches the layout in size, in each pin's net, layer and
+  shapes, and in its obstructions, which cover all block metal but leave
+  each reserved Metal4 track free by 0.24 um on either side of its wire
+  (the kit's spacing to a wide shape);
+- each Liberty model matches the block's own timing at its corner, within
+  0.01 ns on every port's setup, hold and clock-to-output figure.

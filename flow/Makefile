@@ -372,3 +372,6 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_gds
 
 clean:
 	rm -rf $(BUILD)
+
+# HAND-OFF VIEWS
+include $(FLOW)/views.mk

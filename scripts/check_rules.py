@@ -8,6 +8,7 @@ import odb_session
 try:
     import odb
     from openroad import Design, Tech
+    from layout_shapes import special_shapes, transformed, wire_shapes
 except ImportError:
     odb = None
 
@@ -18,8 +19,6 @@ CELL_LIBERTY = os.path.join(PLATFORM, "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 FILL_PATTERNS = ("sg13g2_fill_*", "sg13g2_decap_*")
 TRUNK_LAYERS = ("Metal4", "Metal5")
 LISTED = 20
-OPCODE_MASK = 0x1F
-OPCODE_RECT = 14
 PADDING = os.path.join(ROOT, "flow/padding.tcl")
 
 parser = argparse.ArgumentParser(description="The three manufacturability reports on the final layout.")
@@ -62,65 +61,6 @@ def um(value):
 
 def box_text(box):
     return f"({um(box[0]):.3f} {um(box[1]):.3f}) ({um(box[2]):.3f} {um(box[3]):.3f})"
-
-
-def via_boxes(via, x, y):
-    return [(box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())) for box in via.getBoxes()]
-
-
-# Every shape of a routed wire as (layer, box), a via giving one per layer.
-# The path iterator leaves out the router's patches, so these are decoded
-# from the wire's own opcodes, whose offsets count from the decoder's point.
-def wire_shapes(wire):
-    shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                bounds = via.getBBox()
-                shapes.extend(via_boxes(via, shape.xMin() - bounds.xMin(), shape.yMin() - bounds.yMin()))
-            else:
-                shapes.append((shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
-    patches = [index for index in range(wire.length()) if wire.getOpcode(index) & OPCODE_MASK == OPCODE_RECT]
-    if patches:
-        decoder = odb.dbWireDecoder()
-        decoder.begin(wire)
-        operation = decoder.next()
-        while operation != odb.dbWireDecoder.END_DECODE:
-            if operation == odb.dbWireDecoder.RECT:
-                index = patches.pop(0)
-                x, y = decoder.getPoint()
-                low_x, low_y, high_x, high_y = (wire.getData(index + offset) for offset in range(4))
-                shapes.append((decoder.getLayer(), (x + low_x, y + low_y, x + high_x, y + high_y)))
-            operation = decoder.next()
-    return shapes
-
-
-def special_shapes(net):
-    shapes = []
-    for swire in net.getSWires():
-        for box in swire.getWires():
-            if box.isVia():
-                via = box.getTechVia() or box.getBlockVia()
-                x, y = box.getViaXY()
-                shapes.extend(via_boxes(via, x, y))
-            else:
-                shapes.append((box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-    return shapes
-
-
-def transformed(inst, box):
-    transform = inst.getTransform()
-    low = odb.Point(box.xMin(), box.yMin())
-    high = odb.Point(box.xMax(), box.yMax())
-    transform.apply(low)
-    transform.apply(high)
-    return (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
 
 
 def is_fill(master):
