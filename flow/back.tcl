@@ -121,3 +121,59 @@ proc legalise {} {
     optimize_mirroring
     check_placement -verbose
 }
+
+# Each net's pins and their instances' places.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+
+# ANTENNA DIODES ON A ROUTED DATABASE
+# repair_antennas puts its diodes against their neighbours whatever their
+# padding (run full-5: 5 padded cells with a diode abutting, all from the
+# last antenna round). The diodes are legalised with the other cells
+# locked, then once more with every cell free for the padding of locked
+# cells, and each net whose pins moved loses its wires for the router.
+proc repair_antennas_padded {} {
+    set block [ord::get_db_block]
+    set before [net_pins]
+    set old {}
+    foreach inst [$block getInsts] {
+        dict set old [$inst getName] 1
+    }
+    repair_antennas $::env(ANTENNA_CELL)
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    set moved 0
+    dict for {name items} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $items} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr moved
+        }
+    }
+    utl::info FLW 111 "antenna diodes legalised with their padding; $moved nets to route again"
+}

@@ -36,23 +36,6 @@ set source_spef [file join $::env(BUILD) $::env(ECO_SOURCE_SPEF)]
 read_extracted $source_spef $corners
 report_stage_timing [file join $::env(REPORTS) eco_${tag}_before.txt]
 
-# Each net's pins and their instances' places before the repair.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
-        }
-        dict set pins [$net getName] [lsort $items]
-    }
-    return $pins
-}
-
 remove_fillers
 set before [net_pins]
 # Each placed cell's master before the repair (see the legalisation below).
@@ -485,13 +468,13 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # Antenna rounds (ECO_ANTENNA_ROUNDS) mend the nets that the routing
-# stage's round left over the ratio. repair_antennas places its diodes
-# itself, as in the routing stage; a placement check that fails after it is
-# reported and left to sign-off's placement check, so that the routed
-# database is still written.
+# stage's round left over the ratio, the second only if the first leaves
+# one. A placement check that fails after a round is reported and left to
+# sign-off's placement check, so that the routed database is still
+# written.
 set rounds 0
 while {$rounds < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
-    repair_antennas $::env(ANTENNA_CELL)
+    repair_antennas_padded
     if {[catch {check_placement -verbose} message]} {
         utl::warn FLW 97 "placement check after the ECO's antenna diodes: $message"
     }

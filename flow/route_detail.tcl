@@ -20,7 +20,7 @@ detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(DRT_ANTENNA_ROUNDS)} {
     remove_fillers
-    repair_antennas $::env(ANTENNA_CELL)
+    repair_antennas_padded
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
     detailed_route {*}$route_args
