@@ -123,6 +123,14 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # 5 with 2,027 violations, and the third pass had 6,334 after iteration 2.
 export ROUTE_THREADS := 12
 export DRT_END_ITERATION := 40
+# The clock trunk is routed first and alone on CLOCK_TRUNK_LAYERS
+# (trunk.tcl), for this many iterations: with set_routing_layers -clock the
+# global router kept the trunk on them, but the detailed router, which
+# has one layer range for every net, left 5,831 trunk shapes on Metal2 and
+# Metal3 in run full-3's route. Alone, the trunk routed with none in four
+# iterations; 260 violations were left, on nets whose pin lies under a
+# reserved Metal4 track, and those go to the full route.
+export DRT_TRUNK_END_ITERATION := 4
 export DRT_ANTENNA_ROUNDS := 1
 
 # ECO
@@ -291,7 +299,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_global.tcl,5_1_grt)
 
 $(STAMPS)/5_2_route: FORCE | $(BUILD)/5_1_grt.odb
-	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW)/route_detail.tcl $(BACK))
+	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW)/route_detail.tcl $(FLOW)/trunk.tcl $(BACK))
 $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_detail.tcl,5_2_route)
 
@@ -337,7 +345,7 @@ ECO_INPUTS := $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef \
 	$(BUILD)/5_2_route_hold_fast_func.tsv $(BUILD)/5_2_route_hold_fast_shift.tsv
 
 $(STAMPS)/5_3_eco: FORCE | $(ECO_INPUTS)
-	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/balance.tcl $(BACK),$(ECO_COMMAND))
+	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/balance.tcl $(FLOW)/trunk.tcl $(BACK),$(ECO_COMMAND))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call run,$(ECO_COMMAND),5_3_eco)
 

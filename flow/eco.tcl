@@ -465,6 +465,8 @@ set route_args [list \
     -output_drc [file join $::env(REPORTS) eco_${tag}_drc.rpt] \
     -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
     -verbose 1]
+source [file join $::env(FLOW) trunk.tcl]
+route_trunk_first [file join $::env(REPORTS) eco_${tag}_trunk_drc.rpt]
 detailed_route {*}$route_args
 
 # Antenna rounds (ECO_ANTENNA_ROUNDS) mend the nets that the routing

@@ -14,6 +14,8 @@ set route_args [list \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -drc_report_iter_step 10 \
     -verbose 1]
+source [file join $::env(FLOW) trunk.tcl]
+route_trunk_first [file join $::env(REPORTS) route_trunk_drc.rpt]
 detailed_route {*}$route_args
 
 # Each round of antenna repair routes the changed nets again.

@@ -1,0 +1,135 @@
+# CLOCK TRUNK
+# The trunk nets as scripts/check_rules.py counts them: the nets of the
+# clock network from port clk whose every load is the input of a buffer or
+# an inverter or the clock pin of a clock gate (clock gates found by their
+# Liberty arcs, as in padding.tcl).
+proc trunk_nets {} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set roles {}
+            foreach cell [get_lib_cells -quiet */[$master getName]] {
+                foreach arcs [$cell timing_arc_sets] {
+                    lappend roles [$arcs role]
+                }
+            }
+            if {"Reg Clk to Q" ni $roles && "setup" in $roles && "combinational" in $roles && "Latch En to Q" ni $roles} {
+                dict set gates [$master getName] 1
+            }
+        }
+    }
+    set trunk {}
+    set seen {}
+    set pending [list [[$block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set loads 0
+        set tree_only 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $gates [$master getName]]} {
+                set tree [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+            } elseif {[$master isBlock]} {
+                set tree 0
+            } else {
+                set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+                set tree [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+            }
+            if {!$tree} {
+                set tree_only 0
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+        if {$loads && $tree_only} {
+            dict set trunk [$net getName] $net
+        }
+    }
+    return $trunk
+}
+
+# TRUNK FIRST
+# set_routing_layers -clock reaches the global router only; the detailed
+# router keeps every net to the one signal range and jogs trunk pins out on
+# Metal2 and Metal3 inside the pin's gcell guide. So the trunk nets are
+# routed first and alone with the trunk layers as the only routing layers,
+# each pin reached by a via stack on it, while the other nets' guides are
+# held back (a net without guides is not routed). A trunk net left in a
+# violation (a pin under a reserved Metal4 track) loses its wires and is
+# routed with the others. The rest lose their guides, and the detailed
+# router does not rip up a net without guides, so the full route keeps them.
+proc route_trunk_first {drc_report} {
+    set block [ord::get_db_block]
+    set trunk [trunk_nets]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $trunk [$net getName]]} {
+            continue
+        }
+        set rows {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend rows [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $rows]} {
+            lappend held $net $rows
+            $net clearGuides
+        }
+    }
+    set layers [join [list [lindex $::env(CLOCK_TRUNK_LAYERS) 0] [lindex $::env(CLOCK_TRUNK_LAYERS) end]] -]
+    set_routing_layers -signal $layers -clock $layers
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_TRUNK_END_ITERATION) -verbose 1
+    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $layers
+    set failed {}
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {srcs:(.*)} $line -> sources]} {
+                foreach source [split [string trim $sources]] {
+                    regsub {^net:} $source {} name
+                    if {[dict exists $trunk $name]} {
+                        dict set failed $name 1
+                    }
+                }
+            }
+        }
+        close $channel
+    }
+    dict for {name net} $trunk {
+        if {[dict exists $failed $name]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        } elseif {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        }
+    }
+    foreach {net rows} $held {
+        foreach row $rows {
+            lassign $row layer via x0 y0 x1 y1 congested jumper term
+            set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            if {$jumper} {
+                $guide setIsJumper 1
+            }
+            if {$term} {
+                $guide setIsConnectedToTerm 1
+            }
+        }
+    }
+    utl::info FLW 82 "trunk first: [dict size $trunk] trunk nets on $layers, [dict size $failed] in violations left to the full route"
+}
