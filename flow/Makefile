@@ -298,8 +298,13 @@ $(STAMPS)/5_1_grt: FORCE | $(BUILD)/4_cts.odb
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_global.tcl,5_1_grt)
 
-$(STAMPS)/5_2_route: FORCE | $(BUILD)/5_1_grt.odb
-	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW)/route_detail.tcl $(FLOW)/trunk.tcl $(BACK))
+$(STAMPS)/5_2_trunk: FORCE | $(BUILD)/5_1_grt.odb
+	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW)/route_trunk.tcl $(FLOW)/trunk.tcl $(BACK))
+$(BUILD)/5_2_trunk.odb: $(STAMPS)/5_2_trunk
+	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_trunk.tcl,5_2_trunk)
+
+$(STAMPS)/5_2_route: FORCE | $(BUILD)/5_2_trunk.odb
+	$(call stamp,$(BUILD)/5_2_trunk.odb $(FLOW)/route_detail.tcl $(BACK))
 $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_detail.tcl,5_2_route)
 
@@ -337,15 +342,16 @@ $(BUILD)/5_2_route_hold_fast_%.tsv: $(STAMPS)/5_2_hold_%
 # its antenna rounds. Run full-5 took four rounds of this (route, setup,
 # clock, hold) over 3.5 hours; the closing round that joined them ended
 # at -0.095 ns on its own extraction with no antenna net left.
-ECO_COMMAND := ECO_STEP="clock antenna setup hold ports" ECO_PASSES=2 ECO_CORNERS=slow ECO_CAP_SCALE=1.12 \
+ECO_SETTINGS := ECO_STEP="clock antenna setup hold ports" ECO_PASSES=2 ECO_CORNERS=slow ECO_CAP_SCALE=1.12 \
 	ECO_HOLD_VIEWS="5_2_route_hold_fast_func.tsv 5_2_route_hold_fast_shift.tsv" \
-	ECO_SOURCE=5_2_route.odb ECO_SOURCE_SPEF=5_2_route_slow.spef ECO_TARGET=5_3_eco.odb \
-	$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl
+	ECO_SOURCE=5_2_route.odb ECO_SOURCE_SPEF=5_2_route_slow.spef ECO_TARGET=5_3_eco.odb
+ECO_COMMAND := ($(ECO_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl && \
+	$(ECO_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl)
 ECO_INPUTS := $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef \
 	$(BUILD)/5_2_route_hold_fast_func.tsv $(BUILD)/5_2_route_hold_fast_shift.tsv
 
 $(STAMPS)/5_3_eco: FORCE | $(ECO_INPUTS)
-	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/balance.tcl $(FLOW)/trunk.tcl $(BACK),$(ECO_COMMAND))
+	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/balance.tcl $(FLOW)/trunk.tcl $(BACK),$(ECO_COMMAND))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call run,$(ECO_COMMAND),5_3_eco)
 

@@ -177,3 +177,15 @@ proc repair_antennas_padded {} {
     }
     utl::info FLW 111 "antenna diodes legalised with their padding; $moved nets to route again"
 }
+
+# The kit's extraction rules have one corner, whose SPEF serves each
+# timing corner.
+proc read_extracted {spef corners} {
+    if {[llength $corners] == 1} {
+        read_spef $spef
+        return
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}

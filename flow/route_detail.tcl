@@ -1,21 +1,16 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] back.tcl]
-open_back_stage 5_1_grt.odb slow
+open_back_stage 5_2_trunk.odb slow
 set_thread_count $::env(ROUTE_THREADS)
 
-# FILL
-# Filler cells without decap go in before detailed routing.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-
 # DETAILED ROUTE
+# The trunk nets keep the wires of their own route and have no guides, so
+# the router leaves them as they are.
 set route_args [list \
     -output_drc [file join $::env(REPORTS) route_drc.rpt] \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -drc_report_iter_step 10 \
     -verbose 1]
-source [file join $::env(FLOW) trunk.tcl]
-route_trunk_first [file join $::env(REPORTS) route_trunk_drc.rpt]
 detailed_route {*}$route_args
 
 # Each round of antenna repair routes the changed nets again.
