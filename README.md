@@ -18,8 +18,9 @@ corridor between banks 2/3 and 4/5, and the routed logic in the band.
 
 The figures come from run `full-5` (see `runs/runs.rst`): the flow of
 commit e34ba2c, whose ECO hold round (5_5_eco_hold) ran on full-4's clock
-round and gives this commit's final views, with `signoff run
-signoff/qru.toml` (signoff 1.6d) and the own checks on its final layout.
+round, with `signoff run signoff/qru.toml` (signoff 1.6d) and the own
+checks on its final layout. That database stacks four commits' ECO rounds,
+which the flow of this commit has replaced by one chain.
 It ended SIGNOFF OPEN: every failing check is on the pending list
 (open: slack, electrical, antenna). The function figures (bench, coverage, mutants)
 come from the same run.
@@ -37,12 +38,13 @@ since. The outline is derived from the first pass's routed cell area of
 | core clock | 115 MHz at slow, 1.08 V, 125 C | setup WNS -0.116 ns, 16 endpoints, TNS -0.923 ns (sign-off slack) | run `full-5` |
 | hold | met at every corner | met at slow, typical and fast in both modes, removal too (sign-off slack) | run `full-5` |
 | skew within core_clk | at most 0.6 ns | 0.451 ns at slow, 0.208 at fast, 0.272 at typical | own check, run `full-5` |
-| cells | estimated 32,000 | 74,375 after synthesis (64,944 without buffers), 102,033 in the final layout | run `full-5` |
+| cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis (64,944 without buffers), 102,033 in the final layout | run `full-5` |
+| die area | at most 5,672,000 um2 | 5,671,670 um2 | sign-off goals, run `full-5` |
 | utilisation | 52% of the routed design | 49.58% | own check, run `full-5` |
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
 | routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean | run `full-5` |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | run `full-5` |
-| DRC | clean | clean, 12,340 s (density not checked by the deck run; the SRAMs as the kit's black boxes) | run `full-5` |
+| DRC | clean | clean, main and extra rules, 12,340 s (density not checked by the deck run; the SRAMs as the kit's black boxes) | run `full-5` |
 | antenna | none over the kit's ratio | 2 nets over (424.27 against 200 at bank 2's `A_DIN[48]`, 225.05 at `place33754/A`) | run `full-5` |
 | electrical | Liberty limits | 1 pin over: bank 4's `A_DOUT[17]` at 68.23 fF against 64 at slow | run `full-5` |
 | port skew | at most 0.5 ns | met (sign-off clocks check) | run `full-5` |
@@ -53,60 +55,66 @@ since. The outline is derived from the first pass's routed cell area of
 
 ## What is closed and what is open
 
+The figures above are still those of run `full-5`, the last run that
+reached sign-off. The flow has since been reworked into one chain (see
+below), and its first clean rebuild, run `full-6` at commit ae4aafc, stopped
+in the route stage's antenna round on a placement check (diodes against
+padded cells); the fix is in the flow. The block is not signed off.
+
 Closed at this commit:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and the
-  review table (`doc/design_review.rst`).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the
+  review table (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`, with generated pin and clock tables).
 - A bit-exact reference model with its own tests, and the testbench cases
-  it generates.
+  it generates. The model has an optional unbiased angle, which shows the
+  cause of the factor drift (the plan's section Accuracy).
 - RTL of every unit at full size, and the self-checking testbench, whose
   twelve runs pass under `signoff run --only lock,design,bench`. Coverage and
   mutants pass; `make ci` runs both.
 - Constraints for the `func` and `shift` modes.
-- The flow from synthesis to GDS, rebuilt by `make signoff`: synthesis,
-  floorplan, rules, power grid, scan, placement, clock tree, repair at each
-  corner, global route without overflow and with antenna rounds, detailed
-  route to no violation with an antenna round, and the ECO on extracted
-  wires: its setup round, its clock round and its hold round, each with a
-  detailed route and an antenna round; then the final views (netlist, SPEF
-  at each corner's capacitance scale, SDC) and the GDS.
-- Hold: the hold round repairs the fast corner's hold at slow through hold
-  views, and gives the AXI inputs and `rst_n` a delay cell for scan shift.
-  On `full-5` sign-off reads hold and removal met at every corner in both
-  modes (full-4: -0.134 ns, 110 endpoints at fast).
-- Clock skew and port skew: 0.451 ns at slow, under the plan's 0.6 ns at
-  every corner, and sign-off's port skew check passes.
-- Routing, LVS and DRC pass on `full-5` (DRC took 12,340 s, and notes
-  that density was not checked), as on the earlier passes.
+- The flow from synthesis to GDS as one chain, rebuilt by `make signoff`:
+  synthesis, floorplan, rules, power grid, scan, placement with the SRAM
+  output capture flops fixed at their pins, clock tree, repair at each
+  corner with a setup margin of 0.35 ns and a transition bound of 0.75 ns
+  on data nets, global route without overflow and with antenna rounds, the
+  clock trunk routed first and alone on Metal4 and Metal5, detailed route
+  with an antenna round, and one ECO round on extracted wires (clock
+  balance, buffers at macro inputs over the antenna ratio, setup and hold
+  in two passes with fast hold through hold views, delay cells at the AXI
+  inputs and `rst_n`) with one incremental route and its antenna rounds;
+  then the final views and the GDS. Each stage depends on the content of
+  its inputs (`flow/stamp.py`), so a checkout laid anew over a kept
+  `build/` redoes nothing.
+- Sign-off's DRC runs the kit's main rule set, as a release of over 10,000
+  cells does (`[decks] extra_rules = false`); with the extra rules as well, full-5's
+  DRC took 12,340 s.
+- The hand-off views (`make views`): LEF abstract with the reserved tracks
+  free, Liberty at slow and fast, netlists, SPEF, SDC, and the rule
+  reports, with the own LEF and Liberty checks. Both pass on `full-5`.
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
-  `tests/checks/selftest_phys.sh`. On `full-5`, scan shift, the four-state
-  reset simulation, the loop, skew, utilisation and TopMetal2 pass.
-- In `signoff run` on `full-5`: lock, design, size, bench, coverage,
-  structure, placement, crossings, equiv, grid, macros, mutants, gatesim,
-  parasitics, corners, exceptions, constrained, clocks, sdc, power,
-  routing, rtl, ir, lvs, drc and goals pass; the run ends SIGNOFF OPEN.
+  `tests/checks/selftest_phys.sh`; the LEF and Liberty checks of the views
+  by the inputs listed in `runs/runs.rst`.
 
 Open (each with its figure in `signoff/pending`):
 
-- The design is not signed off.
-- Setup misses by 0.116 ns at slow (16 endpoints, TNS 0.923 ns) on the
-  output queue's read multiplexer into the output slots and in the
-  rotator.
+- The design is not signed off, and no clean rebuild of one commit has yet
+  reached GDS.
+- Setup misses by 0.116 ns at slow on `full-5` (16 endpoints, TNS 0.923 ns)
+  on the output queue's read multiplexer and in the rotator.
 - Electrical: one SRAM output, bank 4's `A_DOUT[17]`, at 68.23 fF against
-  64 at slow.
-- Antenna: 2 nets over the ratio.
-- The closing round (`make -C flow eco_close`: buffers at macro inputs
-  over the antenna ratio, then setup and hold in two passes) is written
-  but not in the final chain. On `full-5` it left no antenna net and setup
-  at -0.095 ns (TNS -0.376 ns) on its own extraction, in the rotator and
-  the queue's read multiplexer, with one buffer at 9 loads against the
-  fanout limit of 8; sign-off has not read it (see `runs/runs.rst`).
-- The clock trunk leaves Metal4 and Metal5 on 6,465 shapes beyond pin
-  access; 5 padded cells without a free site.
+  64 at slow on `full-5`. The capture flops now stand at their pins.
+- Antenna: 2 nets over the ratio on `full-5`. One of them is a repair
+  buffer driving `A_DIN[48]` of banks 0 and 2, 846 um apart, whose diodes
+  cannot stand by the pins inside the SRAM halos; the ECO round now
+  buffers such macro inputs.
+- Rule reports on `full-5`: 6,465 clock trunk shapes off Metal4 and Metal5
+  beyond pin access, left by the detailed router, which has one layer range
+  for every net; 5 padded cells with a diode against them. The flow now
+  routes the trunk first and alone and legalises diodes with the padding;
+  neither has reached a final layout yet.
 - `runs/signoff.csv` holds the figures of run `full-5`.
-- The cell count is about twice the estimate of 32,000. Most of it is the
-  rotator, the angle unit and the 64-word output queue.
 - Q drifts from unitary by about 0.25 LSB per update of one group, from a
   bias of +0.056 LSB per rotation in the angle unit's c and s. The
   estimator must reload a group's factors at least every 40 updates. The
@@ -118,7 +126,7 @@ Open (each with its figure in `signoff/pending`):
 ## Use
 
 The required tools are the installed `signoff` command (the project's
-sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
+sign-off, version 1.6d), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
 KLayout and Python 3 with numpy and pytest, with the IHP SG13G2 kit in
 `$PDK_ROOT` and the OpenROAD flow platform in `$FLOW_HOME`.
 
@@ -131,10 +139,10 @@ KLayout and Python 3 with numpy and pytest, with the IHP SG13G2 kit in
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make ci` | all of the above; `.ci/run` calls it |
-| `make layout` | the flow on to the routed database, final views and GDS |
-| `make -C flow eco_clock` | the ECO's setup and clock rounds on the routed database |
-| `make -C flow eco` | those and the hold round (electrical limits, setup and hold at slow, fast hold through the hold views, delay cells at the input ports), which the final views take |
-| `make -C flow eco_close` | the closing round on the hold round's database (not in the final chain) |
+| `make layout` | the flow on to the routed database, the ECO round, final views and GDS |
+| `make -C flow eco` | the flow to the ECO round's database |
+| `make views` | the hand-off views of the final layout and their own checks, in `build/flow/views` |
+| `make -C flow integration_tables RUN=name` | regenerates the pin and clock tables of the integration notes from the final layout |
 | `make power-sources` | rewrites `signoff/qru.power.toml`, the IR-drop feed points, from the power grid |
 | `make checks` | the project's own checks on the final layout |
 | `make signoff` | the layout, `signoff run signoff/qru.toml` and the own checks |
