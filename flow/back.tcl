@@ -143,8 +143,12 @@ proc net_pins {} {
 # repair_antennas puts its diodes against their neighbours whatever their
 # padding (run full-5: 5 padded cells with a diode abutting, all from the
 # last antenna round). The diodes are legalised with the other cells
-# locked, then once more with every cell free for the padding of locked
-# cells, and each net whose pins moved loses its wires for the router.
+# locked, then once more with the other cells free for the padding of
+# locked cells, and each net whose pins moved loses its wires for the
+# router. The router routes only nets with guides, and the trunk nets have
+# none after their own route, so their cells stay locked in the second
+# pass too (run full-7's route: two trunk nets of the queue's entry 11 were
+# left without wires).
 proc repair_antennas_padded {} {
     set block [ord::get_db_block]
     set before [net_pins]
@@ -153,6 +157,14 @@ proc repair_antennas_padded {} {
         dict set old [$inst getName] 1
     }
     repair_antennas $::env(ANTENNA_CELL)
+    set held {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+            foreach iterm [$net getITerms] {
+                dict set held [[$iterm getInst] getName] 1
+            }
+        }
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -162,20 +174,28 @@ proc repair_antennas_padded {} {
     }
     detailed_placement
     foreach inst $locked {
-        $inst setPlacementStatus PLACED
+        if {![dict exists $held [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
     }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     set moved 0
     dict for {name items} [net_pins] {
         if {![dict exists $before $name] || [dict get $before $name] ne $items} {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+            set net [$block findNet $name]
+            if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] > 1} {
+                utl::error FLW 112 "net $name changed in the antenna round but has no guides to be routed again"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
             incr moved
         }
     }
-    utl::info FLW 111 "antenna diodes legalised with their padding; $moved nets to route again"
+    utl::info FLW 111 "antenna diodes legalised with their padding, [dict size $held] cells of nets without guides held; $moved nets to route again"
 }
 
 # The kit's extraction rules have one corner, whose SPEF serves each
