@@ -75,9 +75,23 @@ proc trunk_nets {} {
 proc route_trunk_first {drc_report} {
     set block [ord::get_db_block]
     set trunk [trunk_nets]
+
+    # A trunk net that the global router took above the trunk layers (run
+    # full-7's ECO: a net of the queue's entry 11 on TopMetal1) stops the
+    # trunk route (DRT-0155), so it goes to the full route with the others.
+    set top [[[ord::get_db] getTech] findLayer [lindex $::env(CLOCK_TRUNK_LAYERS) end]]
+    set above {}
+    dict for {name net} $trunk {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+                dict set above $name 1
+                break
+            }
+        }
+    }
     set held {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $trunk [$net getName]]} {
+        if {[$net isSpecial] || ([dict exists $trunk [$net getName]] && ![dict exists $above [$net getName]])} {
             continue
         }
         set rows {}
@@ -111,6 +125,9 @@ proc route_trunk_first {drc_report} {
         close $channel
     }
     dict for {name net} $trunk {
+        if {[dict exists $above $name]} {
+            continue
+        }
         if {[dict exists $failed $name]} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -131,5 +148,6 @@ proc route_trunk_first {drc_report} {
             }
         }
     }
-    utl::info FLW 82 "trunk first: [dict size $trunk] trunk nets on $layers, [dict size $failed] in violations left to the full route"
+    utl::info FLW 82 "trunk first: [dict size $trunk] trunk nets on $layers, [dict size $failed] in violations and\
+[dict size $above] with guides above $layers left to the full route"
 }
