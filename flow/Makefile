@@ -208,12 +208,15 @@ final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
 
 # Each stage logs to logs/STAGE.log and adds its run time to logs/times.txt.
+# Its stamp is kept as the one it was built from, dated as its output.
 define run
 	@mkdir -p $(REPORTS) $(LOGS)
 	@start=$$(date +%s); \
 	$(1) 2>&1 | tee $(LOGS)/$(2).log && \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	@$(call built)
 endef
+built = cp $< $<.built && { test ! -e $@ || touch -r $@ $<.built; }
 
 # STAGE STAMPS
 # A stage depends on the stamp of its inputs: the content of its upstream
@@ -375,6 +378,7 @@ $(BUILD)/klayout.lyt: $(STAMPS)/klayout
 	$(PYTHON_EXE) $(ORFS_UTIL)/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $@ --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	@$(call built)
 
 $(STAMPS)/6_gds: FORCE | $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(SC_GDS) $(SRAM_GDS))

@@ -45,12 +45,26 @@ for name in sorted(names):
     lines.append(f"setting {name}={os.environ.get(name, '<unset>')}")
 
 content = "\n".join(lines) + "\n"
-previous = None
-if os.path.isfile(arguments.stamp):
-    with open(arguments.stamp) as file:
-        previous = file.read()
-if content != previous:
+
+
+def read(path):
+    if not os.path.isfile(path):
+        return None
+    with open(path) as file:
+        return file.read()
+
+
+# Each stage keeps, beside its stamp, the stamp that it was built from,
+# dated as its output (the run macro of flow/Makefile). A stamp that comes
+# back to that content, after make -n or a setting tried and undone, is
+# dated before the output again, so that nothing is redone.
+built = arguments.stamp + ".built"
+if content != read(arguments.stamp):
     os.makedirs(os.path.dirname(arguments.stamp), exist_ok=True)
     with open(arguments.stamp, "w") as file:
         file.write(content)
-    print(f"stamp: {os.path.basename(arguments.stamp)} changed")
+    if content != read(built):
+        print(f"stamp: {os.path.basename(arguments.stamp)} changed")
+if content == read(built):
+    built_time = os.stat(built).st_mtime
+    os.utime(arguments.stamp, (built_time - 1, built_time - 1))

@@ -28,6 +28,7 @@ define view_run
 	@start=$$(date +%s); \
 	$(1) 2>&1 | tee $(VIEW_LOGS)/$(2).log && \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(VIEW_LOGS)/times.txt
+	@$(call built)
 endef
 
 VIEW_STAMPS := $(VIEWS)/stamps
@@ -37,11 +38,13 @@ $(VIEW_STAMPS)/gds: FORCE | $(BUILD)/6_final.gds
 	$(call stamp,$(BUILD)/6_final.gds)
 $(VIEWS)/$(TOP).gds: $(VIEW_STAMPS)/gds
 	cp $(BUILD)/6_final.gds $@
+	@$(call built)
 
 $(VIEW_STAMPS)/reserved_tracks: FORCE | $(BUILD)/6_final.odb
 	$(call stamp,$(REPORTS)/reserved_tracks.txt)
 $(VIEWS)/reserved_tracks.txt: $(VIEW_STAMPS)/reserved_tracks
 	cp $(REPORTS)/reserved_tracks.txt $@
+	@$(call built)
 
 # ABSTRACT
 $(VIEW_STAMPS)/lef: FORCE | $(BUILD)/6_final.odb
