@@ -57,9 +57,12 @@ since. The outline is derived from the first pass's routed cell area of
 
 The figures above are still those of run `full-5`, the last run that
 reached sign-off. The flow has since been reworked into one chain (see
-below), and its first clean rebuild, run `full-6` at commit ae4aafc, stopped
+below). Its first clean rebuild, run `full-6` at commit ae4aafc, stopped
 in the route stage's antenna round on a placement check (diodes against
-padded cells); the fix is in the flow. The block is not signed off.
+padded cells). The second, run `full-7` at commit 22508c6, reached the
+routed database clean and stopped in its ECO round on a trunk net routed
+above Metal5 by the global router; both causes are fixed in the flow, and
+`runs/runs.rst` has both records. The block is not signed off.
 
 Closed at this commit:
 
