@@ -62,7 +62,11 @@ in the route stage's antenna round on a placement check (diodes against
 padded cells). The second, run `full-7` at commit 22508c6, reached the
 routed database clean and stopped in its ECO round on a trunk net routed
 above Metal5 by the global router; both causes are fixed in the flow, and
-`runs/runs.rst` has both records. The block is not signed off.
+`runs/runs.rst` has both records. full-7's ECO round and final views
+were then run stage by stage at commit 379a223: on the flow's own
+extraction setup misses by 0.273 ns at slow (TNS 1.729 ns, in the
+rotator) and hold by 0.192 ns at slow and 0.106 ns at fast, on scan hops
+into the output queue's gated entries. The block is not signed off.
 
 Closed at this commit:
 
