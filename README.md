@@ -66,7 +66,11 @@ above Metal5 by the global router; both causes are fixed in the flow, and
 were then run stage by stage at commit 379a223: on the flow's own
 extraction setup misses by 0.273 ns at slow (TNS 1.729 ns, in the
 rotator) and hold by 0.192 ns at slow and 0.106 ns at fast, on scan hops
-into the output queue's gated entries. The block is not signed off.
+into the output queue's gated entries. Its sign-off (DRC and LVS not yet
+reported at this commit) found 11 clock trunk nets open after the ECO's
+trunk and full routes, which carry those hold misses and a port skew of
+0.503 ns; the SRAM output capacitance miss is gone, and one antenna net
+is left. The block is not signed off.
 
 Closed at this commit:
 
