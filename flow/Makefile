@@ -157,6 +157,7 @@ export ECO_ANTENNA_ROUNDS := 2
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_DRIVE_BUFFER := sg13g2_buf_4
+export ECO_DONT_USE := sg13g2_buf_1
 # Input ports that get a delay cell in the hold round (eco.tcl, step
 # ports), and the setup slack below which a port keeps none.
 export ECO_DELAY_PORTS := axi_* rst_n

@@ -209,3 +209,84 @@ proc read_extracted {spef corners} {
         read_spef -corner $corner $spef
     }
 }
+
+# The global-route adjustments of the global-route stage.
+proc set_grt_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+    set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+    foreach layer {Metal4 Metal5 TopMetal1} {
+        set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_UPPER)
+    }
+}
+
+# NETS WITHOUT WIRES OR GUIDES
+# The detailed router routes only nets with guides, so a net of two pins
+# or more that has neither wires nor guides stays open. Run full-7's ECO
+# left 11 clock nets so: delaynet_72_core_clk, whose pins moved, got no
+# guides from the incremental global route, and ten trunk nets, which keep
+# their own wires without guides, lost those wires in the detailed route
+# after the antenna round's diodes. Such nets get guides from a global
+# route of the whole block; the nets that keep their wires without guides
+# lose the new guides again, so that the detailed router leaves them as
+# they are. Returns the number of nets given guides.
+proc guide_lost_nets {label} {
+    set block [ord::get_db_block]
+    set lost {}
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2
+            || [llength [$net getGuides]]} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend lost $net
+        } else {
+            lappend kept $net
+        }
+    }
+    if {![llength $lost]} {
+        utl::info FLW 113 "$label: no net without wires or guides"
+        return 0
+    }
+    set names [lmap net [lrange $lost 0 9] {$net getName}]
+    utl::warn FLW 114 "$label: [llength $lost] nets without wires or guides, routed again: $names"
+    set_grt_adjustments
+    global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+    foreach net $kept {
+        $net clearGuides
+    }
+    set left {}
+    foreach net $lost {
+        if {![llength [$net getGuides]]} {
+            lappend left [$net getName]
+        }
+    }
+    if {[llength $left]} {
+        utl::error FLW 115 "$label: [llength $left] nets still without guides after the global route: [lrange $left 0 9]"
+    }
+    return [llength $lost]
+}
+
+# A detailed route, then up to two more for the nets that it left without
+# wires or guides (guide_lost_nets). A net still without wires after that
+# is reported and left to sign-off's routing check.
+proc detailed_route_all {label args} {
+    detailed_route {*}$args
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        if {![guide_lost_nets "$label, after route $pass"]} {
+            return
+        }
+        detailed_route {*}$args
+    }
+    set block [ord::get_db_block]
+    set open 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+            && [$net getWire] eq "NULL"} {
+            incr open
+        }
+    }
+    if {$open} {
+        utl::warn FLW 116 "$label: $open nets without wires after three detailed routes"
+    }
+}

@@ -18,6 +18,11 @@ set corners $::env(ECO_CORNERS)
 set tag [join [concat $steps $corners] _]
 open_back_stage $::env(ECO_SOURCE) $corners
 set block [ord::get_db_block]
+# The round's repairs take no sg13g2_buf_1 (ECO_DONT_USE). Run full-7's
+# setup repair strung two of them ahead of u_rotator.u1_0[23]_reg's loads,
+# which drove 51 and 67 fF once routed at 0.45 and 0.51 ns each: its paths
+# read +0.096 ns on placement wires and -0.273 ns after the route.
+set_dont_use $::env(ECO_DONT_USE)
 
 # The source's parasitics come from a session of their own (extract.tcl),
 # since extraction drops the detailed router's patches.
@@ -40,11 +45,7 @@ foreach inst [$block getInsts] {
 # pass). The incremental route therefore starts from a global route of its
 # own, with the adjustments of the global-route stage; the detailed wires
 # stay as they are.
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-foreach layer {Metal4 Metal5 TopMetal1} {
-    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_UPPER)
-}
+set_grt_adjustments
 # Nets that the round before left unrouted (ECO_ROUTE = 0) are routed
 # here; that route may leave a few gcells over capacity (run full-4's hold
 # round at fast: 4 gcells by one track each beside the queue), which the
@@ -450,6 +451,8 @@ if {!$::env(ECO_ROUTE)} {
     exit
 }
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_eco_$tag.rpt]
+# The incremental route can miss a changed net (run full-7: one clock net).
+guide_lost_nets "ECO global route"
 
 # The trunk's route, in this session, and then the full route in a session
 # of its own (eco_route.tcl), as in the routing stages.

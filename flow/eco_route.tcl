@@ -12,7 +12,7 @@ set route_args [list \
     -output_drc [file join $::env(REPORTS) eco_${tag}_drc.rpt] \
     -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
     -verbose 1]
-detailed_route {*}$route_args
+detailed_route_all "detailed route" {*}$route_args
 
 # Antenna rounds (ECO_ANTENNA_ROUNDS) mend the nets that the routing
 # stage's round left over the ratio, the second only if the first leaves
@@ -25,7 +25,7 @@ while {$rounds < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
     if {[catch {check_placement -verbose} message]} {
         utl::warn FLW 97 "placement check after the ECO's antenna diodes: $message"
     }
-    detailed_route {*}$route_args
+    detailed_route_all "antenna round" {*}$route_args
     incr rounds
 }
 utl::info FLW 96 "antenna repair rounds in the ECO: $rounds"

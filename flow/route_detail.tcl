@@ -11,7 +11,7 @@ set route_args [list \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -drc_report_iter_step 10 \
     -verbose 1]
-detailed_route {*}$route_args
+detailed_route_all "detailed route" {*}$route_args
 
 # Each round of antenna repair routes the changed nets again.
 set rounds 0
@@ -20,7 +20,7 @@ while {[check_antennas] && $rounds < $::env(DRT_ANTENNA_ROUNDS)} {
     repair_antennas_padded
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
-    detailed_route {*}$route_args
+    detailed_route_all "antenna round" {*}$route_args
     incr rounds
 }
 check_antennas -report_file [file join $::env(REPORTS) route_antennas.txt]

@@ -70,8 +70,11 @@ proc trunk_nets {} {
 # each pin reached by a via stack on it, while the other nets' guides are
 # held back (a net without guides is not routed). A trunk net left in a
 # violation (a pin under a reserved Metal4 track) loses its wires and is
-# routed with the others. The rest lose their guides, and the detailed
-# router does not rip up a net without guides, so the full route keeps them.
+# routed with the others. The rest lose their guides, so that the full
+# route keeps their wires. It can still rip one up, and a net without
+# guides is then left without wires (run full-7's ECO: ten trunk nets, in
+# the detailed route after the antenna round's diodes); detailed_route_all
+# (back.tcl) gives such nets guides and routes them again.
 proc route_trunk_first {drc_report} {
     set block [ord::get_db_block]
     set trunk [trunk_nets]
