@@ -177,7 +177,7 @@ export ECO_SKEW_BUFFER := sg13g2_buf_4
 export ECO_SKEW_PASSES := 2
 
 # FINAL VIEWS
-export FINAL_SOURCE := 5_3_eco.odb
+export FINAL_SOURCE := 5_4_chains.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
@@ -192,7 +192,7 @@ KIT := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB)
 COMMON := $(FLOW)/load.tcl $(SDC_FUNC) $(KIT)
 BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl $(FAST_LIB) $(SRAM_FAST_LIB) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco final gds clean FORCE
+.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco chains final gds clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -205,6 +205,7 @@ cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+chains: $(BUILD)/5_4_chains.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
 
@@ -358,6 +359,32 @@ $(STAMPS)/5_3_eco: FORCE | $(ECO_INPUTS)
 	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/balance.tcl $(FLOW)/trunk.tcl $(BACK),$(ECO_COMMAND))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call run,$(ECO_COMMAND),5_3_eco)
+
+# BUFFER CHAINS
+# The rebuffers that the ECO's setup repair left in series on paths that
+# miss setup come off on the routed database, what is left goes to sizing
+# alone, the drivers of slow register clock pins are made stronger, and
+# the changed nets are routed again (eco_chains.tcl, then
+# eco_route.tcl). Run full-8's worst path carried three of them, 0.33 ns.
+export ECO_CHAIN_PATHS := 200
+export ECO_CHAIN_LENGTH := 30
+export ECO_CHAIN_SETUP_MARGIN := 0.05
+# Register clock pins over this slew at slow (about 143 ps at typical,
+# against sign-off's 150) get a stronger driver in the same stage.
+export ECO_CLOCK_SLEW := 0.19
+export ECO_CLOCK_SLEW_BUFFER := sg13g2_buf_16
+# Nets whose wires sign-off's DRC faulted (eco_chains.tcl), routed again.
+export ECO_REROUTE_NETS := _054089_
+CHAIN_SETTINGS := ECO_STEP=chains ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_SOURCE=5_3_eco.odb \
+	ECO_SOURCE_SPEF=eco_clock_antenna_setup_hold_ports_slow.spef ECO_TARGET=5_4_chains.odb
+CHAIN_COMMAND := ($(CHAIN_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_chains.tcl && \
+	$(CHAIN_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl)
+
+$(STAMPS)/5_4_chains: FORCE | $(BUILD)/5_3_eco.odb
+	$(call stamp,$(BUILD)/5_3_eco.odb $(BUILD)/eco_clock_antenna_setup_hold_ports_slow.spef \
+		$(FLOW)/eco_chains.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK),$(CHAIN_COMMAND))
+$(BUILD)/5_4_chains.odb: $(STAMPS)/5_4_chains
+	$(call run,$(CHAIN_COMMAND),5_4_chains)
 
 # FINAL VIEWS
 $(STAMPS)/6_final: FORCE | $(BUILD)/$(FINAL_SOURCE)
