@@ -8,20 +8,27 @@ one flat block, `qru`, in IHP SG13G2 for 115 MHz at the slow corner, with
 eight 512x64 SRAM banks, a ten-multiplier complex rotator, an angle unit, a
 bank crossbar, a sequencer and an AXI4-Lite register file.
 
-![routed layout](runs/full8.png)
+![routed layout](runs/full8b.png)
 
-The picture is the final layout of run `full-8` (see `runs/runs.rst`):
+The picture is the final layout of run `full-8b` (see `runs/runs.rst`):
 even banks along the north edge in R0, odd banks along the south edge in
 MX, the corridor between banks 2/3 and 4/5, and the routed logic in the
 band.
 
 ## Targets and results
 
-The figures come from run `full-8`: `make signoff SIGNOFF_ARGS=--record`
-from an empty `build/` at commit eebf4a9, the flow in 3.04 h and
-`signoff run signoff/qru.toml` (signoff 1.6d) with the own checks in
-0.59 h. It ended SIGNOFF FAIL: not signed off. The function figures
-(bench, coverage, mutants) come from the same run.
+The figures come from run `full-8b`, with `signoff run signoff/qru.toml`
+(signoff 1.6d) and the own checks on its final layout. It ended SIGNOFF
+OPEN: 27 checks pass and only slack is open (on the pending list), so the
+block is not signed off. `full-8b` is `make signoff` at commit e2d4870
+(the flow of commit 58ee5c2) over the kept `build/` of run `full-8`: the
+content stamps of every stage up to the ECO round matched, so those stages
+are full-8's, and the stage `5_4_chains`, the final views, the GDS and
+sign-off ran anew. Run `full-8` itself is `make signoff` from an empty
+`build/` at commit eebf4a9 (flow 3.04 h, sign-off and own checks 0.59 h);
+its figures are in `runs/runs.rst`. No rebuild from an empty `build/` at
+58ee5c2 or later has been run. The function figures (bench, coverage,
+mutants) come from `full-8b`.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
 since. The outline is derived from the first pass's routed cell area of
@@ -31,49 +38,40 @@ since. The outline is derived from the first pass's routed cell area of
 
 | target | specification | measured | source |
 |---|---|---|---|
-| update throughput | at most 256 cycles per update | 227 | bench `+test=workload`, sign-off bench check, run `full-8` |
-| read-rotate-write loop | at most 8 cycles | 7 on the final netlist | own check `scripts/loop_cycles.sh`, run `full-8` |
-| core clock | 115 MHz at slow, 1.08 V, 125 C | setup WNS -0.180 ns, 15 endpoints, TNS -0.863 ns (sign-off slack) | run `full-8` |
-| hold | met at every corner | met at slow, typical and fast in both modes, removal and output hold too; worst +0.018 ns (sign-off slack) | run `full-8` |
-| skew within core_clk | at most 0.6 ns | 0.336 ns at slow, 0.164 at fast, 0.211 at typical | own check, run `full-8` |
-| clock pin slew | at most 150 ps at typical | 163.08 ps at 3 of 10,036 register clock pins (one leaf net of the output queue) | sign-off clocks check, run `full-8` |
-| port skew | at most 0.5 ns | 0.120 ns at slow (core_clk, functional) | sign-off clocks check, run `full-8` |
-| cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis, 107,158 in the final layout | run `full-8` |
-| die area | at most 5,672,000 um2 | 5,671,670 um2 | sign-off goals, run `full-8` |
-| utilisation | 52% of the routed design | 51.12% | own check, run `full-8` |
+| update throughput | at most 256 cycles per update | 227 | bench `+test=workload`, sign-off bench check, run `full-8b` |
+| read-rotate-write loop | at most 8 cycles | 7 on the final netlist | own check `scripts/loop_cycles.sh`, run `full-8b` |
+| core clock | 115 MHz at slow, 1.08 V, 125 C | setup WNS -0.029 ns, 2 endpoints, TNS -0.036 ns (sign-off slack; full-8: -0.180 ns) | run `full-8b` |
+| hold | met at every corner | met at slow, typical and fast in both modes, removal and output hold too; worst +0.018 ns (sign-off slack) | run `full-8b` |
+| skew within core_clk | at most 0.6 ns | 0.336 ns at slow, 0.164 at fast, 0.211 at typical | own check, run `full-8b` |
+| clock pin slew | at most 150 ps at typical | 130.72 ps (full-8: 163.08) | sign-off clocks check, run `full-8b` |
+| port skew | at most 0.5 ns | 0.120 ns at slow (core_clk, functional) | sign-off clocks check, run `full-8b` |
+| cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis, 107,151 in the final layout | run `full-8b` |
+| die area | at most 5,672,000 um2 | 5,671,670 um2 | sign-off goals, run `full-8b` |
+| utilisation | 52% of the routed design | 51.12% | own check, run `full-8b` |
 | outline | 3.5:1 strip | 4426.08 x 1281.42 um die, 4405.92 x 1258.74 um core | plan |
-| routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean, no open | run `full-8` |
-| LVS | clean | clean (the SRAMs as the kit's black boxes) | run `full-8` |
-| DRC | clean | 1 violation: M2.b, a Metal2 notch at (3308.16, 875.16) in net `_054089_` (main rules; density not checked; the SRAMs as the kit's black boxes) | run `full-8` |
-| antenna | none over the kit's ratio | none | run `full-8` |
-| electrical | Liberty limits | none over (worst SRAM input slew 0.582 ns against 0.595 at slow) | run `full-8` |
-| IR drop | 3% of the supply | 0.165% on VDD, 0.162% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-8` |
-| power | | 65.06 mW on the workload | run `full-8` |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | sign-off coverage check, run `full-8` |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, 2 survivors listed | sign-off mutants check, run `full-8` |
-| rule reports | trunk on Metal4/Metal5, reserved tracks free, padding | trunk: 699 shapes off Metal4/Metal5 (fails); tracks and padding pass | own check `scripts/check_rules.py`, run `full-8` |
+| routing | no overflow, no DRC | global route: no overflow; detailed route: no violation; sign-off routing check: clean, no open | run `full-8b` |
+| LVS | clean | clean (the SRAMs as the kit's black boxes) | run `full-8b` |
+| DRC | clean | clean, the kit's main rules (590 rules; density not checked; the SRAMs as the kit's black boxes) | run `full-8b` |
+| antenna | none over the kit's ratio | none | run `full-8b` |
+| electrical | Liberty limits | none over (worst SRAM input slew 0.582 ns against 0.595 at slow) | run `full-8b` |
+| IR drop | 3% of the supply | 0.165% on VDD, 0.162% on VSS, with the feed at the chip's TopMetal2 crossings | run `full-8b` |
+| power | | 65.06 mW on the workload | run `full-8b` |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | sign-off coverage check, run `full-8b` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, 2 survivors listed | sign-off mutants check, run `full-8b` |
+| rule reports | trunk on Metal4/Metal5, reserved tracks free, padding | trunk: 741 shapes off Metal4/Metal5 (fails); tracks and padding pass | own check `scripts/check_rules.py`, run `full-8b` |
+| views | LEF and Liberty checked against the layout | Liberty at slow and fast pass (0 of 678 figures off by over 0.01 ns); LEF fails its cover section on 2 Metal4 shapes | `make views`, run `full-8b` |
 
 ## What is closed and what is open
 
-Run `full-8` is the first clean rebuild of one commit (eebf4a9) from an
+Run `full-8` was the first clean rebuild of one commit (eebf4a9) from an
 empty `build/` through sign-off, in 3.65 h in all. Against run `full-5`
-(four commits' ECO rounds stacked) the routing opens of run `full-7` are
-gone, antenna and electrical are clean, hold is met at every corner in
-both modes, the port skew is 0.120 ns, and the clock trunk's shapes off
-Metal4 and Metal5 fell from 6,465 to 699. Its sign-off fails on four
-items: setup (-0.180 ns), the clock pin slew at typical (163 ps against
-150 at 3 pins), one Metal2 notch, and the two pending rows for antenna and
-electrical that nothing fails under any more (this commit removes them).
-The block is not signed off.
-
-Commit 58ee5c2 adds the stage `5_4_chains` on the routed database for the
-first three, each at the cause read in `runs/runs.rst`: it takes off the
-rebuffers that the ECO's setup repair left in series on failing paths
-(0.33 ns on the worst), sizes what is left, gives the leaf drivers of slow
-register clock pins a stronger buffer, and routes the faulted net again.
-On full-8's database its estimate went from -0.180 to -0.029 ns. No
-sign-off has yet read its result; the figures above are full-8's, from
-the flow of commit eebf4a9.
+the routing opens of run `full-7` are gone, antenna and electrical are
+clean, hold is met at every corner in both modes, and the clock trunk's
+shapes off Metal4 and Metal5 fell from 6,465 to 699. It failed on setup
+(-0.180 ns), the clock pin slew at typical (163 ps at 3 pins) and one
+Metal2 notch. The stage `5_4_chains` (commit 58ee5c2), at the cause of
+each, mended the slew and the notch and brought setup to -0.029 ns in run
+`full-8b`. The block is not signed off, and release 1.0 is not made.
 
 Closed at this commit:
 
@@ -98,8 +96,11 @@ Closed at this commit:
   round on extracted wires (clock balance, buffers at macro inputs over
   the antenna ratio, setup and hold in two passes with fast hold through
   hold views, delay cells at the AXI inputs and `rst_n`) with one
-  incremental route and its antenna rounds; then the final views and the
-  GDS. After each detailed route, a net left with neither wires nor guides
+  incremental route and its antenna rounds; a scripted ECO stage on the
+  routed database for the last misses (`5_4_chains`: rebuffer chains off
+  failing paths, sizing, stronger drivers for slow register clock pins,
+  named nets routed again); then the final views and the GDS. After each
+  detailed route, a net left with neither wires nor guides
   is given guides and routed again (`flow/back.tcl`, `guide_lost_nets`).
   Each stage depends on the content of its inputs (`flow/stamp.py`), so a
   checkout laid anew over a kept `build/` redoes nothing.
@@ -108,8 +109,8 @@ Closed at this commit:
   DRC took 12,340 s.
 - The hand-off views (`make views`): LEF abstract with the reserved tracks
   free, Liberty at slow and fast, netlists, SPEF, SDC, and the rule
-  reports, with the own LEF and Liberty checks. Both pass on `full-5`;
-  they have not been built from a later layout.
+  reports, with the own LEF and Liberty checks. On `full-8b` the Liberty
+  checks pass at both corners and the LEF check fails (see below).
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
   `tests/checks/selftest_phys.sh`; the LEF and Liberty checks of the views
@@ -117,18 +118,21 @@ Closed at this commit:
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 
-- The design is not signed off, and release 1.0 is not made.
-- Setup misses by 0.180 ns at slow on `full-8` (15 endpoints, TNS 0.863 ns)
-  in the rotator and the angle unit.
-- Clock pin slew at typical: 163.08 ps against 150 at 3 register clock
-  pins of one leaf net of the output queue's entry 38 (`full-8`).
-- DRC: one Metal2 notch (M2.b) inside net `_054089_`'s wire (`full-8`).
-- Rule reports on `full-8`: 699 clock trunk shapes off Metal4 and Metal5
+- The design is not signed off. Setup misses by 0.029 ns at slow on
+  `full-8b` (2 endpoints, TNS 0.036 ns), in the rotator
+  (`u_rotator.x_0[5]_reg` to `sum_y_real_1[21]_reg`) and the angle unit,
+  which the chain stage's sizing alone did not reach.
+- `full-8b` is not a rebuild from an empty `build/`: `make signoff` from
+  an empty `build/` at commit 58ee5c2 or later has not been run.
+- Rule reports on `full-8b`: 741 clock trunk shapes off Metal4 and Metal5
   beyond pin access, from the trunk nets that the router dropped and that
   were routed again on the full layer range, and from jogs of the route
   stage.
-- `make signoff` at commit 58ee5c2, with the stage `5_4_chains`, has not
-  yet been run from an empty `build/`.
+- The LEF view's own check fails its cover section on `full-8b`: two
+  Metal4 shapes of `delaynet_79_core_clk` lie outside the abstract's
+  obstructions (not traced).
+- The integration notes' pin and clock tables are generated from run
+  `full-5`, not yet from `full-8b`.
 - Q drifts from unitary by about 0.25 LSB per update of one group, from a
   bias of +0.056 LSB per rotation in the angle unit's c and s. The
   estimator must reload a group's factors at least every 40 updates. The
