@@ -5,7 +5,7 @@ The slice ``qru`` is a hard block that the chip places four times, one
 for each quarter of the 256 tone groups. These notes give what the chip
 team needs to place, power, clock and time it. The ports, messages and
 registers are in the Surgut-QRU interface note, and the structure in the
-Surgut-QRU plan. Figures come from the final layout of run full-5 unless
+Surgut-QRU plan. Figures come from the final layout of run full-8b unless
 a line says otherwise.
 
 Placement in the chip
@@ -64,11 +64,12 @@ shape of the block lies 0.35 um from a track's centre.
 
 The views folder, ``build/flow/views``, holds the list of every span as
 the rule stage wrote it (``reserved_tracks.txt``, x and the low and high
-y in um), and the rule report (``rules.txt``). On run full-5 the report finds no block shape and
-no obstruction on any of the 2,305 tracks. Its clock trunk and padding
-sections fail, and both are open items of the block. There are 6,465
-trunk shapes off Metal4 and Metal5 beyond pin access, and 5 of 13,389
-padded cells have no free site beside them.
+y in um), and the rule report (``rules.txt``). On run full-8b the report finds no block shape and
+no obstruction on any of the 2,305 tracks, and padding holds (0 of 13,389
+padded cells short of a free site). Its clock trunk section fails, an
+open item of the block: 741 trunk shapes off Metal4 and Metal5 beyond
+pin access (run full-5 had 6,465, and 5 of 13,389 padded cells without
+a free site beside them).
 
 Power
 -----
@@ -85,8 +86,8 @@ the first VSS strap 75 um above the core's south edge, at y = 36.34 and
 straps of their net, 754 points on VDD and 684 on VSS.
 
 Sign-off holds the block's static IR drop to 3% of the supply on each
-rail, with the feed at exactly those crossings. Run full-5 read 0.17% on
-VDD and 0.15% on VSS, and 62.3 mW on the workload. The drop in the chip's
+rail, with the feed at exactly those crossings. Run full-8b read 0.165% on
+VDD and 0.162% on VSS, and 65.06 mW on the workload. The drop in the chip's
 grid down to TopMetal2 comes on top of the block's share. A different
 strap pitch or offset changes the feed points, and the block's figure
 holds only after the feed points of the sign-off configuration are
@@ -97,7 +98,7 @@ Clocks
 
 ``clk`` is the only clock input, at 115 MHz (8.696 ns) in functional mode
 and 20 MHz in scan shift. The table gives the clock tree's arrivals in
-run full-5, from an ideal edge at the ``clk`` pin, at sign-off's
+run full-8b, from an ideal edge at the ``clk`` pin, at sign-off's
 capacitance scales and without derates, as the Liberty views count them.
 
 .. include:: clocks.rst
@@ -287,7 +288,11 @@ The check of the abstract holds it to the final layout. It compares the
 size, and every pin with its direction, layer, shapes and antenna areas
 on its own net. It finds every reserved span free of obstruction, and
 every one of the block's 5,375,876 shapes on a routing layer under an
-obstruction or a pin. It passes on run full-5.
+obstruction or a pin. It passed on run full-5. On run full-8b it fails
+its cover section: 2 of 5,558,744 shapes, both Metal4 shapes of
+``delaynet_79_core_clk`` at (1867.1, 655.5) um, lie outside the
+obstructions (not yet traced), so the abstract of full-8b is not fit to
+hand off.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -318,8 +323,8 @@ the functional mode only.
 The check of each Liberty view times the final netlist with that
 corner's SPEF and compares every setup, hold and clock-to-output figure
 at every port with the Liberty, at 10 fF on each output. It allows 0.01
-ns. On run full-5 all 678 figures of each view agree within 0.0005 ns at
-slow and 0.0004 ns at fast.
+ns. On run full-8b all 678 figures of each view agree within 0.0005 ns at
+slow and 0.0004 ns at fast, as on run full-5.
 
 Pin positions
 -------------
