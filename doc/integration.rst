@@ -104,10 +104,11 @@ capacitance scales and without derates, as the Liberty views count them.
 .. include:: clocks.rst
 
 - The chip's tree should treat the block's ``clk`` pin as a sink with an
-  insertion delay of 3.125 to 3.554 ns at slow and 1.344 to 1.542 ns at
+  insertion delay of 3.174 to 3.495 ns at slow and 1.371 to 1.526 ns at
   fast. The Liberty views carry the same figures as the pin's minimum and
   maximum clock tree path.
-- ``clk`` drives a load of 0.109 pF at slow (0.091 pF at fast), mostly
+- ``clk`` drives a load of 0.109 pF at slow (0.091 pF at fast; run full-5,
+  not read again on full-8b), mostly
   the unloaded Metal5 feed from the west pin to the root at the centre of
   the band.
 - ``cfg_clk`` is made inside by the divider's clock gate, which passes
