@@ -363,12 +363,15 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 # BUFFER CHAINS
 # The rebuffers that the ECO's setup repair left in series on paths that
 # miss setup come off on the routed database, what is left goes to sizing
-# alone, the drivers of slow register clock pins are made stronger, and
-# the changed nets are routed again (eco_chains.tcl, then
+# and to weak drivers, the drivers of slow register clock pins are made
+# stronger, and the changed nets are routed again (eco_chains.tcl, then
 # eco_route.tcl). Run full-8's worst path carried three of them, 0.33 ns.
 export ECO_CHAIN_PATHS := 200
 export ECO_CHAIN_LENGTH := 30
 export ECO_CHAIN_SETUP_MARGIN := 0.05
+# A logic cell on those paths whose output slew is over this is made
+# stronger, or buffered where the kit has no stronger one.
+export ECO_WEAK_SLEW := 0.5
 # Register clock pins over this slew at slow (about 143 ps at typical,
 # against sign-off's 150) get a stronger driver in the same stage.
 export ECO_CLOCK_SLEW := 0.19

@@ -169,6 +169,63 @@ read_extracted [file join $::env(BUILD) $::env(ECO_SOURCE_SPEF)] $corners
 set_dont_use $::env(ECO_DONT_USE)
 repair_timing -setup -setup_margin $::env(ECO_CHAIN_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
+# WEAK DRIVERS
+# Run full-8b ended at -0.029 ns on u_rotator.x_0[5]_reg to
+# sum_y_real_1[21]_reg, where an sg13g2_xnor2_1 (_096264_) drives 45 fF at
+# a slew of 0.61 ns for 0.58 ns, which the sizing above left as it was. On
+# the paths still under ECO_CHAIN_SETUP_MARGIN, a logic cell whose output
+# slew is over ECO_WEAK_SLEW ns takes the next drive strength of its
+# function (_1 to _2, _2 to _4), where the kit has one; where it has none
+# (the kit's xnor2 comes only as _1), an ECO_DRIVE_BUFFER at the cell's
+# output drives its net.
+proc weak_drivers {} {
+    set found {}
+    set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_CHAIN_SETUP_MARGIN) \
+        -group_path_count $::env(ECO_CHAIN_PATHS) -endpoint_path_count 1]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_WEAK_SLEW)
+                || [llength [get_ports -quiet [get_full_name $pin]]]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[dict exists $found [get_full_name $cell]] || ![regexp {^(.*_)([124])$} $master -> stem drive]} {
+                continue
+            }
+            set stronger [lindex [get_lib_cells -quiet */$stem[expr {$drive * 2}]] 0]
+            set lib [lindex [get_lib_cells -of_objects $cell] 0]
+            if {[get_property $lib is_buffer] || [get_property $lib is_inverter]
+                || [llength [get_pins -quiet -of_objects $cell -filter "is_clock"]]} {
+                continue
+            }
+            if {$stronger eq ""} {
+                dict set found [get_full_name $cell] [list buffer [get_full_name $pin]]
+            } else {
+                dict set found [get_full_name $cell] [list size [get_name $stronger]]
+            }
+        }
+    }
+    return $found
+}
+set weak [weak_drivers]
+dict for {name move} $weak {
+    lassign $move kind what
+    if {$kind eq "size"} {
+        replace_cell [get_cells $name] $what
+    } else {
+        set pin [get_pins $what]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_nets -of_objects $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name weak_buffer -net_name weak_net
+    }
+}
+utl::info FLW 124 "weak drivers: [dict size $weak] logic cells over $::env(ECO_WEAK_SLEW) ns on failing paths made\
+stronger: [lrange [dict keys $weak] 0 9]"
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
