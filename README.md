@@ -124,6 +124,12 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   which the chain stage's sizing alone did not reach.
 - `full-8b` is not a rebuild from an empty `build/`: `make signoff` from
   an empty `build/` at commit 58ee5c2 or later has not been run.
+- Commit 8d07e35 adds to the chain stage a step for weak drivers on the
+  paths that still miss (full-8b's last path runs through an
+  `sg13g2_xnor2_1` driving 45 fF at 0.61 ns; the kit has no stronger
+  xnor2, so the cell gets a buffer). Its result has not been read by
+  sign-off at this commit; the figures above are full-8b's, from the flow
+  of commit 58ee5c2.
 - Rule reports on `full-8b`: 741 clock trunk shapes off Metal4 and Metal5
   beyond pin access, from the trunk nets that the router dropped and that
   were routed again on the full layer range, and from jogs of the route
