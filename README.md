@@ -125,11 +125,14 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
 - `full-8b` is not a rebuild from an empty `build/`: `make signoff` from
   an empty `build/` at commit 58ee5c2 or later has not been run.
 - Commit 8d07e35 adds to the chain stage a step for weak drivers on the
-  paths that still miss (full-8b's last path runs through an
-  `sg13g2_xnor2_1` driving 45 fF at 0.61 ns; the kit has no stronger
-  xnor2, so the cell gets a buffer). Its result has not been read by
-  sign-off at this commit; the figures above are full-8b's, from the flow
-  of commit 58ee5c2.
+  paths that still miss. Run `full-8c` (the same kept build, commit
+  8d07e35) ended SIGNOFF OPEN as well: 27 checks pass, setup misses by
+  0.0287 ns at 1 endpoint (`u_rotator.x_0[5]_reg` to
+  `sum_y_real_1[21]_reg`). The step acts on the stage's estimate, which
+  read that path 0.08 ns better than the route, so it left the path's
+  `sg13g2_xnor2_1` (45 fF at 0.61 ns) as it was. The table above keeps
+  full-8b's figures; full-8c's are in `runs/runs.rst` and
+  `runs/signoff.csv`.
 - Rule reports on `full-8b`: 741 clock trunk shapes off Metal4 and Metal5
   beyond pin access, from the trunk nets that the router dropped and that
   were routed again on the full layer range, and from jogs of the route
