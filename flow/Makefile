@@ -370,8 +370,11 @@ export ECO_CHAIN_PATHS := 200
 export ECO_CHAIN_LENGTH := 30
 export ECO_CHAIN_SETUP_MARGIN := 0.05
 # A logic cell on those paths whose output slew is over this is made
-# stronger, or buffered where the kit has no stronger one.
+# stronger, or buffered where the kit has no stronger one. The margin
+# covers the difference between the stage's estimate and its route
+# (eco_chains.tcl).
 export ECO_WEAK_SLEW := 0.5
+export ECO_WEAK_MARGIN := 0.15
 # Register clock pins over this slew at slow (about 143 ps at typical,
 # against sign-off's 150) get a stronger driver in the same stage.
 export ECO_CLOCK_SLEW := 0.19

@@ -173,14 +173,22 @@ repair_timing -setup -setup_margin $::env(ECO_CHAIN_SETUP_MARGIN) -skip_bufferin
 # Run full-8b ended at -0.029 ns on u_rotator.x_0[5]_reg to
 # sum_y_real_1[21]_reg, where an sg13g2_xnor2_1 (_096264_) drives 45 fF at
 # a slew of 0.61 ns for 0.58 ns, which the sizing above left as it was. On
-# the paths still under ECO_CHAIN_SETUP_MARGIN, a logic cell whose output
+# the paths still under ECO_WEAK_MARGIN, a logic cell whose output
 # slew is over ECO_WEAK_SLEW ns takes the next drive strength of its
 # function (_1 to _2, _2 to _4), where the kit has one; where it has none
 # (the kit's xnor2 comes only as _1), an ECO_DRIVE_BUFFER at the cell's
 # output drives its net.
+# The step reads this stage's estimate: placement wires on the changed
+# nets, the ECO's extraction on the rest. In run full-8c that estimate
+# read the last failing endpoint, u_rotator.sum_y_real_1[21]_reg, at
+# +0.054 ns, and the stage's own extraction after the route at -0.029 ns;
+# the failing path from x_0[5]_reg read +0.128 ns in the estimate, which
+# took another branch of the adder as the endpoint's worst. So
+# ECO_WEAK_MARGIN is ECO_CHAIN_SETUP_MARGIN plus the endpoint's 0.083 ns,
+# rounded up.
 proc weak_drivers {} {
     set found {}
-    set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_CHAIN_SETUP_MARGIN) \
+    set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_WEAK_MARGIN) \
         -group_path_count $::env(ECO_CHAIN_PATHS) -endpoint_path_count 1]
     foreach path $paths {
         foreach point [get_property $path points] {
@@ -223,7 +231,7 @@ dict for {name move} $weak {
             -buffer_name weak_buffer -net_name weak_net
     }
 }
-utl::info FLW 124 "weak drivers: [dict size $weak] logic cells over $::env(ECO_WEAK_SLEW) ns on failing paths made\
+utl::info FLW 124 "weak drivers: [dict size $weak] logic cells over $::env(ECO_WEAK_SLEW) ns on paths under $::env(ECO_WEAK_MARGIN) ns made\
 stronger: [lrange [dict keys $weak] 0 9]"
 
 set locked {}
