@@ -1,5 +1,7 @@
+import bisect
 import os
 import re
+import sys
 
 import odb
 from openroad import Design, Tech
@@ -97,6 +99,48 @@ with open(reserved) as file:
 strips.sort()
 
 
+# Block Metal4 inside a cut: each shape that reaches into a strip is
+# obstructed on its own, so the chip's router sees all block metal. Run
+# full-8b had two, a via pad of delaynet_79_core_clk 0.335 um from a
+# track's centre. The router keeps such shapes the kit's minimum spacing
+# of 0.21 um from the track's wire, which holds for a run under 1 um
+# beside it; the LEF check holds each obstruction to the spacing of its
+# run.
+sys.path.insert(0, os.path.join(os.environ["ROOT"], "scripts"))
+import layout_shapes  # noqa: E402
+
+
+def metal4_shapes():
+    for net in block.getNets():
+        shapes = layout_shapes.special_shapes(net)
+        if net.getWire() is not None:
+            shapes += layout_shapes.wire_shapes(net.getWire())
+        for layer, box in shapes:
+            if layer is not None and layer.getName() == "Metal4":
+                yield box
+    for layer, box, _ in layout_shapes.instance_shapes(block):
+        if layer.getName() == "Metal4":
+            yield box
+
+
+def shapes_in_strips():
+    lefts = [strip[0] for strip in strips]
+    found = set()
+    for box in metal4_shapes():
+        index = max(0, bisect.bisect_right(lefts, box[0]) - 1)
+        while index > 0 and strips[index - 1][1] > box[0]:
+            index -= 1
+        for left, right, low, high in strips[index:]:
+            if left >= box[2]:
+                break
+            if box[0] < right and left < box[2] and box[1] < high and low < box[3]:
+                found.add(box)
+    return sorted(found)
+
+
+inside = shapes_in_strips()
+
+
 def metal4_rects():
     cuts = sorted({die.yMin(), die.yMax()} | {strip[2] for strip in strips} | {strip[3] for strip in strips})
     open_rects = {}
@@ -124,7 +168,7 @@ lines = ["  OBS"]
 for layer in layers:
     lines.append(f"    LAYER {layer} ;")
     if layer == "Metal4":
-        lines.extend(f"      RECT {um(a)} {um(b)} {um(c)} {um(d)} ;" for a, b, c, d in metal4_rects())
+        lines.extend(f"      RECT {um(a)} {um(b)} {um(c)} {um(d)} ;" for a, b, c, d in metal4_rects() + inside)
     else:
         lines.append(f"      RECT {whole} ;")
 lines.append("  END")
@@ -133,4 +177,4 @@ text = text[:occupied.start()] + "\n" + "\n".join(lines) + "\n" + text[occupied.
 with open(target, "w") as file:
     file.write(text)
 print(f"{signals} signal pins, obstructions on {' '.join(layers)}, "
-      f"{len(strips)} reserved Metal4 spans kept free")
+      f"{len(strips)} reserved Metal4 spans kept free, {len(inside)} block Metal4 shapes beside them obstructed alone")

@@ -8,6 +8,11 @@ VIEW_CAP_SCALE_fast := 0.88
 # more over a parallel run of 1 um, as each strip of obstruction between
 # two tracks is.
 export LEF_TRACK_CLEARANCE := 0.24
+# Beside an obstruction whose run along the track is under
+# LEF_TRACK_SHORT_RUN um, the kit's spacing is its minimum of 0.21 um; the
+# abstract obstructs block shapes inside a strip so (view_lef.py).
+LEF_TRACK_SHORT_CLEARANCE := 0.21
+LEF_TRACK_SHORT_RUN := 1.0
 # Every setup, hold and clock-to-output figure of a Liberty view must be
 # within this many ns of the block's own timing at its corner.
 LIBERTY_TOLERANCE := 0.01
@@ -48,7 +53,7 @@ $(VIEWS)/reserved_tracks.txt: $(VIEW_STAMPS)/reserved_tracks
 
 # ABSTRACT
 $(VIEW_STAMPS)/lef: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(BUILD)/6_final.odb $(REPORTS)/reserved_tracks.txt $(FLOW)/view_lef.py)
+	$(call stamp,$(BUILD)/6_final.odb $(REPORTS)/reserved_tracks.txt $(FLOW)/view_lef.py $(ROOT)/scripts/layout_shapes.py)
 $(VIEWS)/$(TOP).lef: $(VIEW_STAMPS)/lef
 	$(call view_run,$(OPENROAD) -no_splash -exit -python $(FLOW)/view_lef.py,view_lef)
 
@@ -94,10 +99,12 @@ $(VIEWS)/rules.txt: $(VIEW_STAMPS)/rules
 # The reports are not targets, so that a failed check keeps its report.
 $(VIEW_STAMPS)/check_lef: FORCE | $(VIEWS)/$(TOP).lef
 	$(call stamp,$(VIEWS)/$(TOP).lef $(BUILD)/6_final.odb $(REPORTS)/reserved_tracks.txt \
-		$(ROOT)/scripts/check_lef.py $(ROOT)/scripts/layout_shapes.py $(ROOT)/scripts/odb_session.py,$(LEF_TRACK_CLEARANCE))
+		$(ROOT)/scripts/check_lef.py $(ROOT)/scripts/layout_shapes.py $(ROOT)/scripts/odb_session.py,\
+		$(LEF_TRACK_CLEARANCE) $(LEF_TRACK_SHORT_CLEARANCE) $(LEF_TRACK_SHORT_RUN))
 $(VIEW_LOGS)/check_lef.done: $(VIEW_STAMPS)/check_lef
 	$(call view_run,$(PYTHON) $(ROOT)/scripts/check_lef.py --lef $(VIEWS)/$(TOP).lef --odb $(BUILD)/6_final.odb \
 		--reserved $(REPORTS)/reserved_tracks.txt --clearance $(LEF_TRACK_CLEARANCE) \
+		--short-clearance $(LEF_TRACK_SHORT_CLEARANCE) --short-run $(LEF_TRACK_SHORT_RUN) \
 		--report $(VIEWS)/check_lef.txt --timeout $(VIEW_TIMEOUT),check_lef)
 	touch $@
 
