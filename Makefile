@@ -3,7 +3,7 @@ THREADS ?= 8
 CONFIG := signoff/qru.toml
 export TMPDIR := /tmp
 
-.PHONY: all test model cases units bench function early floorplan-check ci place power-sources layout views checks signoff
+.PHONY: all test model cases units bench function early floorplan-check ci place power-sources layout views views-selftest checks signoff
 
 all: place
 
@@ -49,6 +49,10 @@ layout:
 # The hand-off views of the final layout and their own checks
 views: layout
 	$(MAKE) -C flow views THREADS=$(THREADS)
+
+# Each bad copy of a view must fail its own check (after make views).
+views-selftest:
+	bash tests/checks/selftest_views.sh
 
 # SIGN-OFF
 # The full sign-off run and the project's own checks on the final layout.

@@ -23,8 +23,9 @@ Placement in the chip
   and on Metal3 at the west edge. Each pin's position is in the section
   Pin positions below.
 - The abstract blocks Metal1 to TopMetal1 over the whole die, except the
-  reserved Metal4 tracks. TopMetal2 belongs to the chip, and the block
-  draws nothing on it.
+  reserved Metal4 tracks, where it blocks only the block's own Metal4
+  shapes. TopMetal2 belongs to the chip, and the block draws nothing on
+  it.
 
 Reserved Metal4 tracks
 ----------------------
@@ -59,8 +60,10 @@ is routed, and removes the obstructions in the final database.
 The chip routes these tracks with the kit's minimum Metal4 wire of
 0.2 um. The abstract leaves 0.34 um free of obstruction on each side of
 each track's centre, which is the wire's half width and 0.24 um, the
-kit's spacing next to a shape wider than 0.39 um. The nearest Metal4
-shape of the block lies 0.35 um from a track's centre.
+kit's spacing next to a shape wider than 0.39 um over a run of 1 um or
+more. A block shape that reaches into that room (a via pad, whose run
+beside the track is under 1 um) is obstructed on its own; the kit's
+spacing beside it is 0.21 um, so the wire on the track stays legal.
 
 The views folder, ``build/flow/views``, holds the list of every span as
 the rule stage wrote it (``reserved_tracks.txt``, x and the low and high

@@ -815,6 +815,7 @@ hold them to the layout:
 - the abstract matches the layout in size, in each pin's net, layer and
   shapes, and in its obstructions, which cover all block metal but leave
   each reserved Metal4 track free by 0.24 um on either side of its wire
-  (the kit's spacing to a wide shape);
+  (the kit's spacing to a wide shape), or by 0.21 um beside an
+  obstruction that runs under 1 um along it (the kit's minimum spacing);
 - each Liberty model matches the block's own timing at its corner, within
   0.01 ns on every port's setup, hold and clock-to-output figure.

@@ -114,7 +114,7 @@ Closed at this commit:
 - The project's own checks (`scripts/run_checks.sh`). Each has been seen
   failing on a bad input by `tests/checks/selftest_sim.sh` and
   `tests/checks/selftest_phys.sh`; the LEF and Liberty checks of the views
-  by the inputs listed in `runs/runs.rst`.
+  by `tests/checks/selftest_views.sh` (its run is in `runs/runs.rst`).
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 
@@ -173,6 +173,7 @@ KLayout and Python 3 with numpy and pytest, with the IHP SG13G2 kit in
 | `make -C flow eco` | the flow to the ECO round's database |
 | `make -C flow chains` | the flow to the buffer-chain stage's database, the final source |
 | `make views` | the hand-off views of the final layout and their own checks, in `build/flow/views` |
+| `make views-selftest` | bad copies of the views, each of which must fail its own check (after `make views`) |
 | `make -C flow integration_tables RUN=name` | regenerates the pin and clock tables of the integration notes from the final layout |
 | `make power-sources` | rewrites `signoff/qru.power.toml`, the IR-drop feed points, from the power grid |
 | `make checks` | the project's own checks on the final layout |
