@@ -118,28 +118,20 @@ Closed at this commit:
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 
-- The design is not signed off. Setup misses by 0.029 ns at slow on
-  `full-8b` (2 endpoints, TNS 0.036 ns), in the rotator
-  (`u_rotator.x_0[5]_reg` to `sum_y_real_1[21]_reg`) and the angle unit,
-  which the chain stage's sizing alone did not reach.
-- `full-8b` is not a rebuild from an empty `build/`: `make signoff` from
-  an empty `build/` at commit 58ee5c2 or later has not been run.
-- Commit 8d07e35 adds to the chain stage a step for weak drivers on the
-  paths that still miss. Run `full-8c` (the same kept build, commit
-  8d07e35) ended SIGNOFF OPEN as well: 27 checks pass, setup misses by
-  0.0287 ns at 1 endpoint (`u_rotator.x_0[5]_reg` to
-  `sum_y_real_1[21]_reg`). The step acts on the stage's estimate, which
-  read that path 0.08 ns better than the route, so it left the path's
-  `sg13g2_xnor2_1` (45 fF at 0.61 ns) as it was. The table above keeps
-  full-8b's figures; full-8c's are in `runs/runs.rst` and
-  `runs/signoff.csv`.
+- Run `full-8d` (commit c2e7fc1 over full-8's kept `build/`, only the
+  chain stage anew) ended SIGNOFF PASS: 28 checks pass, setup +0.053 ns at
+  slow, hold +0.018 ns at fast; `runs/signoff.csv` holds its figures. It
+  is not a rebuild from an empty `build/`, so the block is not signed off
+  on it; the rebuild of c2e7fc1 from an empty `build/` (run `full-9`) is
+  under way. The table above keeps full-8b's figures until then.
 - Rule reports on `full-8b`: 741 clock trunk shapes off Metal4 and Metal5
   beyond pin access, from the trunk nets that the router dropped and that
   were routed again on the full layer range, and from jogs of the route
   stage.
-- The LEF view's own check fails its cover section on `full-8b`: two
-  Metal4 shapes of `delaynet_79_core_clk` lie outside the abstract's
-  obstructions (not traced).
+- The LEF view's own check failed its cover section on `full-8b` (two
+  via pads of `delaynet_79_core_clk` 5 nm inside a reserved track's cut).
+  Commit 268aa17 obstructs such shapes on their own; its check passes on
+  full-8c's layout, but `make views` has not yet run on a final run.
 - The integration notes' pin and clock tables are generated from run
   `full-5`, not yet from `full-8b`.
 - Q drifts from unitary by about 0.25 LSB per update of one group, from a
