@@ -55,6 +55,11 @@ export CORRIDOR_MIN := 250
 export MIN_LAYER := Metal2
 export MAX_LAYER := TopMetal1
 export CLOCK_TRUNK_LAYERS := Metal4 Metal5
+# A clock cell whose trunk pin lies within this many um of a reserved
+# track's centre moves clear of it after each legalisation (trunk.tcl).
+# Run full-8's trunk-first route left every trunk pin reaching 0.3 um or
+# less from a centre in a violation, and none reaching 0.5 um or more.
+export TRUNK_PIN_KEEPOUT := 0.45
 
 # PLACEMENT
 export SCAN_CHAINS := 8
@@ -190,6 +195,7 @@ HEADERS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(D
 HEADERS := $(foreach folder,$(HEADERS),$(wildcard $(ROOT)/$(folder)/*.svh $(ROOT)/$(folder)/*.vh))
 KIT := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB)
 COMMON := $(FLOW)/load.tcl $(SDC_FUNC) $(KIT)
+TRUNK_INPUTS := $(FLOW)/trunk.tcl $(REPORTS)/reserved_tracks.txt
 BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl $(FAST_LIB) $(SRAM_FAST_LIB) $(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco chains final gds clean FORCE
@@ -276,30 +282,30 @@ $(REPORTS)/place.png: $(STAMPS)/place_picture
 
 # CLOCK TREE
 $(STAMPS)/4_1_tree: FORCE | $(BUILD)/3_3_place_detail.odb
-	$(call stamp,$(BUILD)/3_3_place_detail.odb $(FLOW)/cts.tcl $(BACK))
+	$(call stamp,$(BUILD)/3_3_place_detail.odb $(FLOW)/cts.tcl $(BACK) $(TRUNK_INPUTS))
 $(BUILD)/4_1_tree.odb: $(STAMPS)/4_1_tree
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/cts.tcl,4_1_tree)
 
 repair = REPAIR_STEP=$(1) REPAIR_SOURCE=$(2).odb REPAIR_TARGET=$(3).odb $(OPENROAD) -no_init -exit $(FLOW)/cts_repair.tcl
 
 $(STAMPS)/4_2_setup: FORCE | $(BUILD)/4_1_tree.odb
-	$(call stamp,$(BUILD)/4_1_tree.odb $(FLOW)/cts_repair.tcl $(BACK),$(call repair,setup,4_1_tree,4_2_setup))
+	$(call stamp,$(BUILD)/4_1_tree.odb $(FLOW)/cts_repair.tcl $(BACK) $(TRUNK_INPUTS),$(call repair,setup,4_1_tree,4_2_setup))
 $(BUILD)/4_2_setup.odb: $(STAMPS)/4_2_setup
 	$(call run,$(call repair,setup,4_1_tree,4_2_setup),4_2_setup)
 
 $(STAMPS)/4_3_hold: FORCE | $(BUILD)/4_2_setup.odb
-	$(call stamp,$(BUILD)/4_2_setup.odb $(FLOW)/cts_repair.tcl $(BACK),$(call repair,hold,4_2_setup,4_3_hold))
+	$(call stamp,$(BUILD)/4_2_setup.odb $(FLOW)/cts_repair.tcl $(BACK) $(TRUNK_INPUTS),$(call repair,hold,4_2_setup,4_3_hold))
 $(BUILD)/4_3_hold.odb: $(STAMPS)/4_3_hold
 	$(call run,$(call repair,hold,4_2_setup,4_3_hold),4_3_hold)
 
 $(STAMPS)/4_cts: FORCE | $(BUILD)/4_3_hold.odb
-	$(call stamp,$(BUILD)/4_3_hold.odb $(FLOW)/cts_repair.tcl $(BACK),$(call repair,final,4_3_hold,4_cts))
+	$(call stamp,$(BUILD)/4_3_hold.odb $(FLOW)/cts_repair.tcl $(BACK) $(TRUNK_INPUTS),$(call repair,final,4_3_hold,4_cts))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(call run,$(call repair,final,4_3_hold,4_cts),4_4_final)
 
 # ROUTING
 $(STAMPS)/5_1_grt: FORCE | $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/route_global.tcl $(BACK))
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/route_global.tcl $(BACK) $(TRUNK_INPUTS))
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call run,$(OPENROAD) -no_init -exit $(FLOW)/route_global.tcl,5_1_grt)
 

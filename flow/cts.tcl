@@ -246,6 +246,9 @@ foreach sram $srams {
 close $channel
 global_connect
 legalise
+# Clock cells with a pin under a reserved Metal4 track (trunk.tcl).
+source [file join $::env(FLOW) trunk.tcl]
+clear_trunk_pins "clock tree" legalise
 
 # The SDC is read again with the tree built, so that the port budgets count
 # from the registers' mean clock arrival.

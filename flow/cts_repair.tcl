@@ -22,6 +22,9 @@ switch $step {
     }
 }
 legalise
+# Clock cells with a pin under a reserved Metal4 track (trunk.tcl).
+source [file join $::env(FLOW) trunk.tcl]
+clear_trunk_pins "repair $step" legalise
 estimate_parasitics -placement
 set report [file join $::env(REPORTS) cts_${step}_timing.txt]
 report_stage_timing $report

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] back.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 
 # ECO ON THE ROUTED DATABASE
 # Timed on extracted wires, at the corners of ECO_CORNERS. ECO_STEP lists
@@ -419,6 +420,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     legalise_locked
 }
+# Clock cells with a pin under a reserved Metal4 track (trunk.tcl), moved
+# without the mirroring pass; their nets are routed again with the others.
+clear_trunk_pins "ECO" detailed_placement
 check_placement -verbose
 set after [net_pins]
 set rerouted 0
@@ -456,6 +460,5 @@ guide_lost_nets "ECO global route"
 
 # The trunk's route, in this session, and then the full route in a session
 # of its own (eco_route.tcl), as in the routing stages.
-source [file join $::env(FLOW) trunk.tcl]
 route_trunk_first [file join $::env(REPORTS) eco_${tag}_trunk_drc.rpt]
 write_db [file join $::env(BUILD) [file rootname $::env(ECO_TARGET)]_trunk.odb]

@@ -246,6 +246,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# Clock cells with a pin under a reserved Metal4 track (trunk.tcl), moved
+# without the mirroring pass; their nets are routed again with the others.
+clear_trunk_pins "chain ECO" detailed_placement
 check_placement -verbose
 set after [net_pins]
 set rerouted 0

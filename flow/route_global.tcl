@@ -51,6 +51,9 @@ foreach sram [$block getInsts] {
 utl::info FLW 70 "$added antenna cells at SRAM pins"
 global_connect
 legalise
+# Clock cells with a pin under a reserved Metal4 track (trunk.tcl).
+source [file join $::env(FLOW) trunk.tcl]
+clear_trunk_pins "global route" legalise
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep more room for the
@@ -83,6 +86,7 @@ if {$::env(GRT_REPAIR)} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS)
     legalise
+    clear_trunk_pins "global route repair" legalise
     global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_repair.rpt]
 }
 

@@ -62,6 +62,121 @@ proc trunk_nets {} {
     return $trunk
 }
 
+# CLOCK PINS UNDER RESERVED TRACKS
+# The trunk-first route reaches each pin of a trunk net by a via stack on
+# the pin. Where the pin lies within TRUNK_PIN_KEEPOUT um of a reserved
+# Metal4 track's centre, the stack's Metal4 pad shorts the track's routing
+# obstruction, and the net goes to the full route, which routes it on every
+# layer. Run full-8's route stage left 97 trunk nets so, and they carried
+# 353 of its 356 trunk shapes off Metal4 and Metal5; every one had a pin
+# whose box reached no more than 0.3 um from a track's centre, and no
+# trunk pin reaching 0.5 um or more was in a violation. So each cell with
+# such a pin moves by whole sites to the nearest place where all its trunk
+# pins are clear, and the cells are legalised by $legaliser with the moved
+# ones locked. The legaliser's mirroring can put another pin under a
+# track, so this repeats until nothing moves.
+proc reserved_spans {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set spans {}
+    set channel [open [file join $::env(REPORTS) reserved_tracks.txt]]
+    while {[gets $channel line] >= 0} {
+        if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line x low high
+        lappend spans [list [expr {round($x * $dbu)}] [expr {round($low * $dbu)}] [expr {round($high * $dbu)}]]
+    }
+    close $channel
+    if {![llength $spans]} {
+        utl::error FLW 131 "no reserved track in [file join $::env(REPORTS) reserved_tracks.txt]"
+    }
+    return [lsort -integer -index 0 $spans]
+}
+
+# The names of the trunk pins of a cell, shifted by dx, that lie within
+# keepout of a reserved span's centre.
+proc blocked_pins {inst trunk spans keepout dx} {
+    set blocked {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $trunk [$net getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x0 [expr {[$box xMin] + $dx}]
+        set x1 [expr {[$box xMax] + $dx}]
+        foreach span $spans {
+            lassign $span x low high
+            if {$x > $x1 + $keepout} {
+                break
+            }
+            if {$x < $x0 - $keepout || [$box yMax] <= $low || [$box yMin] >= $high} {
+                continue
+            }
+            if {$x0 >= $x - $keepout && $x1 <= $x + $keepout} {
+                lappend blocked [[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $blocked
+}
+
+proc clear_trunk_pins {label legaliser} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set keepout [expr {round($::env(TRUNK_PIN_KEEPOUT) * $dbu)}]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set spans [reserved_spans]
+    set core [$block getCoreArea]
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set trunk [trunk_nets]
+        set cells {}
+        dict for {name net} $trunk {
+            foreach iterm [$net getITerms] {
+                dict set cells [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+        set moved {}
+        set stuck {}
+        dict for {name inst} $cells {
+            if {[$inst isFixed] || ![llength [blocked_pins $inst $trunk $spans $keepout 0]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set width [[$inst getMaster] getWidth]
+            set done 0
+            foreach steps {1 -1 2 -2 3 -3 4 -4} {
+                set dx [expr {$steps * $site}]
+                if {$x + $dx < [$core xMin] || $x + $dx + $width > [$core xMax]} {
+                    continue
+                }
+                if {![llength [blocked_pins $inst $trunk $spans $keepout $dx]]} {
+                    $inst setLocation [expr {$x + $dx}] $y
+                    lappend moved $inst
+                    set done 1
+                    break
+                }
+            }
+            if {!$done} {
+                lappend stuck $name
+            }
+        }
+        utl::info FLW 130 "$label, pass $pass: [llength $moved] clock cells moved clear of the reserved tracks,\
+[llength $stuck] without a clear place near: [lrange $stuck 0 9]"
+        if {![llength $moved]} {
+            return
+        }
+        foreach inst $moved {
+            $inst setPlacementStatus LOCKED
+        }
+        $legaliser
+        foreach inst $moved {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    utl::warn FLW 132 "$label: clock cells still moved in the last pass"
+}
+
 # TRUNK FIRST
 # set_routing_layers -clock reaches the global router only; the detailed
 # router keeps every net to the one signal range and jogs trunk pins out on
