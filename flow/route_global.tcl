@@ -94,8 +94,33 @@ if {$::env(GRT_REPAIR)} {
 # On the first pass, with overflow left, the incremental route after the
 # first round of diodes ran for over 20 minutes without an end. On the third
 # pass, routed without overflow, the rounds took a few minutes.
+# The diodes go against their neighbours whatever their padding (a run of
+# the clock-pin clearance: one padded cell, _087164_, with a diode
+# abutting, which stopped the stage at check_placement). So they are
+# legalised with the other cells locked, then once more with every cell
+# free for the padding of the locked ones, inside an incremental global
+# route for the nets whose pins moved (as repair_antennas_padded does on
+# the routed database).
 if {$::env(GRT_ANTENNA_REPAIR)} {
+    set old {}
+    foreach inst [$block getInsts] {
+        dict set old [$inst getName] 1
+    }
     repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    global_route -end_incremental
 }
 check_placement -verbose
 check_antennas -report_file [file join $::env(REPORTS) grt_antennas.txt]
