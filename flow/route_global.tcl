@@ -94,9 +94,10 @@ if {$::env(GRT_REPAIR)} {
 # On the first pass, with overflow left, the incremental route after the
 # first round of diodes ran for over 20 minutes without an end. On the third
 # pass, routed without overflow, the rounds took a few minutes.
-# The diodes go against their neighbours whatever their padding (a run of
-# the clock-pin clearance: one padded cell, _087164_, with a diode
-# abutting, which stopped the stage at check_placement). So they are
+# The diodes go against their neighbours whatever their padding (run
+# trunk-1, the clock-pin clearance on full-8's placement: one padded cell,
+# _087164_, with a diode abutting, which stopped the stage at
+# check_placement). So they are
 # legalised with the other cells locked, then once more with every cell
 # free for the padding of the locked ones, inside an incremental global
 # route for the nets whose pins moved (as repair_antennas_padded does on
