@@ -292,11 +292,17 @@ The check of the abstract holds it to the final layout. It compares the
 size, and every pin with its direction, layer, shapes and antenna areas
 on its own net. It finds every reserved span free of obstruction, and
 every one of the block's 5,375,876 shapes on a routing layer under an
-obstruction or a pin. It passed on run full-5. On run full-8b it fails
-its cover section: 2 of 5,558,744 shapes, both Metal4 shapes of
-``delaynet_79_core_clk`` at (1867.1, 655.5) um, lie outside the
-obstructions (not yet traced), so the abstract of full-8b is not fit to
-hand off.
+obstruction or a pin. It passed on run full-5. On run full-8b it failed
+its cover section: two Metal4 shapes of ``delaynet_79_core_clk``, a via
+pad 5 nm inside the room cut out beside a reserved track, lay outside the
+obstructions; the abstract now obstructs such shapes on their own. On
+run full-9 it passes its size, pins and cover sections and fails its
+tracks section on one block Metal4 wire, 0.2 um wide, 0.235 um from the
+wire of the reserved track at x = 2132.64 um over a run of 1.04 um,
+against the check's 0.24 um for a run of 1 um or more; the kit asks
+0.24 um only beside a shape 0.39 um wide or more, which the check does
+not yet weigh. Until the check or the layout is mended, the abstract of
+full-9 is not fit to hand off without a look at that span.
 
 Timing models
 ~~~~~~~~~~~~~
