@@ -149,6 +149,29 @@ proc net_pins {} {
 # none after their own route, so their cells stay locked in the second
 # pass too (run full-7's route: two trunk nets of the queue's entry 11 were
 # left without wires).
+# The cells not named in old are legalised with the others locked, then
+# once more with the others free, but for those named in held, so that
+# the locked cells' padding is kept too.
+proc legalise_new_cells {old {held {}}} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {![dict exists $held [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 proc repair_antennas_padded {} {
     set block [ord::get_db_block]
     set before [net_pins]
@@ -165,23 +188,7 @@ proc repair_antennas_padded {} {
             }
         }
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        if {![dict exists $held [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalise_new_cells $old $held
     set moved 0
     dict for {name items} [net_pins] {
         if {![dict exists $before $name] || [dict get $before $name] ne $items} {

@@ -109,18 +109,7 @@ if {$::env(GRT_ANTENNA_REPAIR)} {
     }
     repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
     global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    detailed_placement
+    legalise_new_cells $old
     global_route -end_incremental
 }
 check_placement -verbose
