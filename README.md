@@ -47,7 +47,7 @@ since. The outline is derived from the first pass's routed cell area of
 | read-rotate-write loop | at most 8 cycles | 7 on the final netlist | 7 | own check `scripts/loop_cycles.sh` |
 | core clock | 115 MHz at slow, 1.08 V, 125 C | setup -0.076 ns, 6 endpoints, TNS -0.269 ns | setup +0.053 ns | sign-off slack |
 | hold | met at every corner | met in both modes at slow, typical and fast; worst +0.007 ns | worst +0.018 ns | sign-off slack |
-| skew within core_clk | at most 0.6 ns | see `runs/runs.rst` | 0.336 ns at slow, 0.164 fast, 0.211 typical | own check |
+| skew within core_clk | at most 0.6 ns | 0.340 ns at slow, 0.153 fast, 0.215 typical | 0.336 ns at slow, 0.164 fast, 0.211 typical | own check |
 | clock pin slew | at most 150 ps at typical | 134.7 ps | 130.7 ps | sign-off clocks check |
 | port skew | at most 0.5 ns | 0.169 ns at slow | 0.148 ns | sign-off clocks check |
 | cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis, 107,283 in the final layout | 74,375; 107,161 | sign-off |
