@@ -31,8 +31,11 @@ other runs, sign-off about 32 min), with `signoff run signoff/qru.toml`
 (signoff 1.6d), the own checks, and `make -k views` on its final layout.
 The column `full-8d` is the same commit over full-8's kept `build/`:
 only its stage `5_4_chains`, the final views, the GDS and sign-off ran.
-Commits after c2e7fc1 change records, documents and tests, and the
-branch merge named under Open; the flow of c2e7fc1 is the one measured.
+Commits after c2e7fc1 change records, documents and tests, and add the
+flow changes named under Open (the clock cells moved clear of the
+reserved tracks, and the global-route stage's diodes legalised with their
+padding), which no run has yet taken to sign-off; the flow of c2e7fc1 is
+the one measured.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
 since. The outline is derived from the first pass's routed cell area of
