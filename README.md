@@ -132,8 +132,11 @@ Open (each with its figure in `signoff/pending`):
   shapes); both are routed again on the full layer range. The last
   commits add a fix for the first cause (clock cells moved clear of the
   reserved tracks after each legalisation, `flow/trunk.tcl`); a trial on
-  full-8's placement took the route stage's trunk-first violations from
-  97 to 10 nets. It has not yet been through a rebuild to sign-off.
+  full-8's placement (run `trunk-1`) took the route stage's trunk-first
+  violations from 97 to 10 nets and its off-layer trunk shapes from 356
+  to 171, most of the rest on trunk nets dropped by the antenna round. It
+  has not yet been through a rebuild to sign-off, and the second cause is
+  not mended.
 - LEF check on `full-9`: its tracks section fails on one block Metal4
   wire 0.2 um wide, 0.235 um from a reserved track's wire over a run of
   1.04 um, against the check's 0.24 um for a run of 1 um or more (the
