@@ -180,6 +180,12 @@ export ECO_SKEW_STEP := 0.13
 export ECO_SKEW_NET_SPAN := 150
 export ECO_SKEW_BUFFER := sg13g2_buf_4
 export ECO_SKEW_PASSES := 2
+# A branch takes a delay only while the paths that its registers launch keep
+# ECO_SKEW_SETUP_FLOOR ns of setup slack, the setup repair's own margin, and
+# a register more than ECO_SKEW_LIMIT before the latest arrival is delayed
+# anyway. The limit leaves 0.1 ns of the plan's 0.6 ns for the route.
+export ECO_SKEW_SETUP_FLOOR := 0.2
+export ECO_SKEW_LIMIT := 0.5
 
 # FINAL VIEWS
 export FINAL_SOURCE := 5_4_chains.odb

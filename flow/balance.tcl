@@ -9,6 +9,14 @@
 # of the tree where the whole branch below can take the delay without
 # passing the latest arrival. A second pass, on the arrivals that the first
 # pass's buffers give, mends what the first one left.
+#
+# A delay on a branch comes off the setup slack of the paths that its
+# registers launch. Run full-9's balance put two buffers (0.29 ns) ahead of
+# u_rotator.s_0[21]_reg, whose path to sum_y_real_1[21]_reg then missed by
+# 0.076 ns at sign-off. A branch therefore takes no more buffers than its
+# worst launch slack allows down to ECO_SKEW_SETUP_FLOOR, and the rest of
+# its delay passes to the branches below, unless a register would stay
+# more than ECO_SKEW_LIMIT before the latest arrival.
 
 # Register clock pins clocked by the tree: flops and SRAMs (edge-triggered
 # registers to STA), not the clock gates' latches. Pins go by their
@@ -22,6 +30,24 @@ proc balance_register_pins {} {
         }
     }
     return $pins
+}
+
+# Worst setup slack of the paths that each register launches, by clock pin.
+# A register with no timed output gets a large value.
+proc balance_launch_slacks {pins} {
+    set slacks {}
+    foreach name [dict keys $pins] {
+        set inst [[[ord::get_db_block] findITerm $name] getInst]
+        set worst 1e3
+        foreach output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        dict set slacks $name $worst
+    }
+    return $slacks
 }
 
 proc balance_iterm_name {iterm} {
@@ -45,16 +71,17 @@ proc balance_below {iterm} {
     return [expr {$net eq "NULL" ? "" : $net}]
 }
 
-# Earliest and latest register arrival below a load, memoised by pin name.
+# Earliest and latest register arrival below a load, and the worst launch
+# slack there, memoised by pin name.
 proc balance_span {iterm} {
-    global balance_arrival balance_memo
+    global balance_arrival balance_launch balance_memo
     set name [balance_iterm_name $iterm]
     if {[dict exists $balance_memo $name]} {
         return [dict get $balance_memo $name]
     }
     if {[dict exists $balance_arrival $name]} {
         set time [dict get $balance_arrival $name]
-        set span [list $time $time]
+        set span [list $time $time [dict get $balance_launch $name]]
     } else {
         set span {}
         set net [balance_below $iterm]
@@ -63,14 +90,15 @@ proc balance_span {iterm} {
                 if {![$load isInputSignal]} {
                     continue
                 }
-                lassign [balance_span $load] low high
+                lassign [balance_span $load] low high slack
                 if {$low eq ""} {
                     continue
                 }
                 if {$span eq ""} {
-                    set span [list $low $high]
+                    set span [list $low $high $slack]
                 } else {
-                    set span [list [expr {min([lindex $span 0], $low)}] [expr {max([lindex $span 1], $high)}]]
+                    lassign $span first last worst
+                    set span [list [expr {min($first, $low)}] [expr {max($last, $high)}] [expr {min($worst, $slack)}]]
                 }
             }
         }
@@ -138,13 +166,13 @@ proc balance_net_span {net} {
 }
 
 proc balance_net {net added} {
-    global balance_low balance_high balance_step balance_groups
+    global balance_low balance_high balance_limit balance_step balance_groups balance_held
     set short [expr {[balance_net_span $net] <= $::env(ECO_SKEW_NET_SPAN)}]
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} {
             continue
         }
-        lassign [balance_span $load] low high
+        lassign [balance_span $load] low high slack
         if {$low eq ""} {
             continue
         }
@@ -155,13 +183,19 @@ proc balance_net {net added} {
         set wanted [expr {int(ceil($need / $balance_step))}]
         set room [expr {int(floor(($balance_high - ($high + $added)) / $balance_step))}]
         set count [expr {min($wanted, max($room, 0))}]
+        set setup [expr {int(floor(($slack - $added - $::env(ECO_SKEW_SETUP_FLOOR)) / $balance_step))}]
+        set forced [expr {int(ceil(($balance_limit - ($low + $added)) / $balance_step))}]
+        if {$count > max($setup, $forced, 0)} {
+            set count [expr {max($setup, $forced, 0)}]
+            incr balance_held
+        }
         set below [balance_below $load]
         if {!$short && $below ne ""} {
             set count 0
         }
         if {$count > 0} {
             dict lappend balance_groups [list [$net getName] $count] [balance_iterm_name $load]
-            dict set ::balance_spans [balance_iterm_name $load] [format "%.3f..%.3f+%.2f" $low $high $added]
+            dict set ::balance_spans [balance_iterm_name $load] [format "%.3f..%.3f+%.2f, launch slack %.3f" $low $high $added $slack]
         }
         if {$count < $wanted} {
             if {$below ne ""} {
@@ -172,15 +206,19 @@ proc balance_net {net added} {
 }
 
 proc balance_pass {pass channel} {
-    global balance_arrival balance_memo balance_low balance_high balance_step balance_groups balance_added
+    global balance_arrival balance_launch balance_memo balance_low balance_high balance_limit balance_step \
+        balance_groups balance_added balance_held
     set balance_arrival [balance_register_pins]
+    set balance_launch [balance_launch_slacks $balance_arrival]
     set balance_memo {}
     set balance_groups {}
+    set balance_held 0
     set ::balance_spans {}
     set times [lsort -real [dict values $balance_arrival]]
     set latest [lindex $times end]
     set balance_low [expr {$latest - $::env(ECO_SKEW_TARGET)}]
     set balance_high [expr {$latest - $::env(ECO_SKEW_GUARD)}]
+    set balance_limit [expr {$latest - $::env(ECO_SKEW_LIMIT)}]
     set balance_step $::env(ECO_SKEW_STEP)
     set early 0
     foreach time $times {
@@ -192,6 +230,7 @@ proc balance_pass {pass channel} {
         $pass [llength $times] [lindex $times 0] $latest [expr {$latest - [lindex $times 0]}] $early $balance_low]
     set port [[ord::get_db_block] findBTerm $::env(CLOCK_PORT)]
     balance_net [$port getNet] 0.0
+    puts $channel "  $balance_held loads given fewer buffers for the launch slack below them"
     set before $balance_added
     dict for {key pins} $balance_groups {
         lassign $key net count
@@ -206,6 +245,7 @@ proc balance_pass {pass channel} {
 set balance_added 0
 set report [open [file join $::env(REPORTS) eco_${tag}_balance.txt] w]
 puts $report "clock balance at the slow corner on extracted wires: target skew $::env(ECO_SKEW_TARGET) ns,\
+limit $::env(ECO_SKEW_LIMIT) ns, launch slack kept $::env(ECO_SKEW_SETUP_FLOOR) ns,\
 guard $::env(ECO_SKEW_GUARD) ns, $::env(ECO_SKEW_BUFFER) taken as $::env(ECO_SKEW_STEP) ns"
 for {set pass 1} {$pass <= $::env(ECO_SKEW_PASSES)} {incr pass} {
     if {[balance_pass $pass $report] == 0} {

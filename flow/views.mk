@@ -9,10 +9,12 @@ VIEW_CAP_SCALE_fast := 0.88
 # two tracks is.
 export LEF_TRACK_CLEARANCE := 0.24
 # Beside an obstruction whose run along the track is under
-# LEF_TRACK_SHORT_RUN um, the kit's spacing is its minimum of 0.21 um; the
-# abstract obstructs block shapes inside a strip so (view_lef.py).
+# LEF_TRACK_SHORT_RUN um, or that is LEF_TRACK_WIDE_WIDTH um wide or less,
+# the kit's spacing is its minimum of 0.21 um; the abstract obstructs block
+# shapes inside a strip so (view_lef.py).
 LEF_TRACK_SHORT_CLEARANCE := 0.21
 LEF_TRACK_SHORT_RUN := 1.0
+LEF_TRACK_WIDE_WIDTH := 0.39
 # Every setup, hold and clock-to-output figure of a Liberty view must be
 # within this many ns of the block's own timing at its corner.
 LIBERTY_TOLERANCE := 0.01
@@ -100,11 +102,11 @@ $(VIEWS)/rules.txt: $(VIEW_STAMPS)/rules
 $(VIEW_STAMPS)/check_lef: FORCE | $(VIEWS)/$(TOP).lef
 	$(call stamp,$(VIEWS)/$(TOP).lef $(BUILD)/6_final.odb $(REPORTS)/reserved_tracks.txt \
 		$(ROOT)/scripts/check_lef.py $(ROOT)/scripts/layout_shapes.py $(ROOT)/scripts/odb_session.py,\
-		$(LEF_TRACK_CLEARANCE) $(LEF_TRACK_SHORT_CLEARANCE) $(LEF_TRACK_SHORT_RUN))
+		$(LEF_TRACK_CLEARANCE) $(LEF_TRACK_SHORT_CLEARANCE) $(LEF_TRACK_SHORT_RUN) $(LEF_TRACK_WIDE_WIDTH))
 $(VIEW_LOGS)/check_lef.done: $(VIEW_STAMPS)/check_lef
 	$(call view_run,$(PYTHON) $(ROOT)/scripts/check_lef.py --lef $(VIEWS)/$(TOP).lef --odb $(BUILD)/6_final.odb \
 		--reserved $(REPORTS)/reserved_tracks.txt --clearance $(LEF_TRACK_CLEARANCE) \
-		--short-clearance $(LEF_TRACK_SHORT_CLEARANCE) --short-run $(LEF_TRACK_SHORT_RUN) \
+		--short-clearance $(LEF_TRACK_SHORT_CLEARANCE) --short-run $(LEF_TRACK_SHORT_RUN) --wide-width $(LEF_TRACK_WIDE_WIDTH) \
 		--report $(VIEWS)/check_lef.txt --timeout $(VIEW_TIMEOUT),check_lef)
 	touch $@
 

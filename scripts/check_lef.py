@@ -29,6 +29,8 @@ parser.add_argument("--short-clearance", type=float, default=0.21,
                     help="um beside the wire that must be free of an obstruction with a short run along it")
 parser.add_argument("--short-run", type=float, default=1.0,
                     help="um of run along the track under which the short clearance applies")
+parser.add_argument("--wide-width", type=float, default=0.39,
+                    help="um of width up to which an obstruction is held to the short clearance at any run")
 parser.add_argument("--report", default=os.path.join(ROOT, "build/flow/views/check_lef.txt"))
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for the openroad session")
 arguments = parser.parse_args()
@@ -289,11 +291,13 @@ def check_tracks(closest):
     lines.append("")
     lines.append("RESERVED METAL4 TRACKS")
     metal4 = tech_db.findLayer("Metal4")
-    # The kit's Metal4 spacing depends on the run along the wire: under
-    # --short-run um the minimum (--short-clearance), else --clearance.
+    # The kit's Metal4 spacing is its minimum (--short-clearance) unless the
+    # obstruction is wider than --wide-width and runs --short-run or more
+    # along the wire (--clearance). A track's own wire is taken as narrow.
     half = metal4.getWidth() // 2 + round(arguments.clearance * scale)
     short_half = metal4.getWidth() // 2 + round(arguments.short_clearance * scale)
     short_run = round(arguments.short_run * scale)
+    wide_width = round(arguments.wide_width * scale)
     obstructions = Cover(lef["obstructions"].get("Metal4", []))
     blocked = []
     short = 0
@@ -304,14 +308,17 @@ def check_tracks(closest):
                 if not overlaps(strip, box):
                     continue
                 run = min(box[3], high) - max(box[1], low)
-                if run < short_run and not overlaps((x - short_half, low, x + short_half, high), box):
+                width = min(box[2] - box[0], box[3] - box[1])
+                narrow = run < short_run or width <= wide_width
+                if narrow and not overlaps((x - short_half, low, x + short_half, high), box):
                     short += 1
                     continue
                 blocked.append(f"x {um(x):.3f} from {um(low):.3f} to {um(high):.3f}: obstruction {box_text(box)}")
     blocked = sorted(set(blocked))
     lines.append(f"{len(spans)} spans from {arguments.reserved}, each kept free {um(half):.3f} um either side of its centre, "
-                 f"{um(short_half):.3f} um beside an obstruction that runs under {arguments.short_run:g} um along it")
-    lines.append(f"obstructions within {um(half):.3f} um held to {um(short_half):.3f} um for their short run: {short}")
+                 f"{um(short_half):.3f} um beside an obstruction that runs under {arguments.short_run:g} um along it "
+                 f"or is {arguments.wide_width:g} um wide or less")
+    lines.append(f"obstructions within {um(half):.3f} um held to {um(short_half):.3f} um for their short run or width: {short}")
     lines.append(f"Metal4 obstruction rectangles: {len(lef['obstructions'].get('Metal4', []))}")
     if closest is not None:
         lines.append(f"closest Metal4 shape of the block to a reserved track's centre: {um(closest):.3f} um")

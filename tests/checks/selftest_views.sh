@@ -25,8 +25,9 @@ done
 # BAD COPIES
 # tracks_short: a 0.2 x 0.2 um Metal4 obstruction 0.30 um from the first
 #   reserved span's centre, 0.20 um from its wire (the kit asks 0.21).
-# tracks_long: a 0.2 x 2 um one 0.32 um from the centre, 0.22 um from the
-#   wire over a run of 2 um (the kit asks 0.24).
+# tracks_long: a 0.4 x 2 um one 0.32 um from the centre, 0.22 um from the
+#   wire over a run of 2 um (the kit asks 0.24 beside a shape over 0.39 um
+#   wide).
 # cover: the Metal1 obstruction left out, so no Metal1 shape is covered.
 # liberty: the first setup figure of the slow model 0.05 ns later.
 "$python" - "$views" "$work" <<'EOF'
@@ -48,7 +49,7 @@ def with_rect(left, bottom, right, top):
 
 
 open(f"{work}/tracks_short.lef", "w").write(with_rect(x + 0.30, y, x + 0.50, y + 0.2))
-open(f"{work}/tracks_long.lef", "w").write(with_rect(x + 0.32, y, x + 0.52, y + 2.0))
+open(f"{work}/tracks_long.lef", "w").write(with_rect(x + 0.32, y, x + 0.72, y + 2.0))
 cover, count = re.subn(r"(\n    LAYER Metal1 ;\n)      RECT [^\n]*\n", r"\1", lef, count=1)
 assert count == 1, "no Metal1 obstruction to leave out"
 open(f"{work}/cover.lef", "w").write(cover)
