@@ -187,8 +187,23 @@ export ECO_SKEW_PASSES := 2
 export ECO_SKEW_SETUP_FLOOR := 0.2
 export ECO_SKEW_LIMIT := 0.5
 
+# Useful skew on the chain stage's routed database (eco_skew.tcl): the
+# capture clock of a register with an endpoint under ECO_USEFUL_TARGET ns
+# at slow gets one ECO_USEFUL_BUFFER (taken as ECO_USEFUL_DELAY ns) when
+# the paths that it launches keep ECO_USEFUL_SETUP_FLOOR ns after the
+# delay, and its hold slack keeps a margin over the delay at each corner:
+# ECO_USEFUL_HOLD_FLOOR at slow, and ECO_USEFUL_FAST_HOLD_FLOOR at fast in
+# the chain stage's hold views, where a buffer takes about half its slow
+# delay. The target covers the new nets' route.
+export ECO_USEFUL_TARGET := 0.03
+export ECO_USEFUL_DELAY := 0.15
+export ECO_USEFUL_SETUP_FLOOR := 0.2
+export ECO_USEFUL_HOLD_FLOOR := 0.25
+export ECO_USEFUL_FAST_HOLD_FLOOR := 0.15
+export ECO_USEFUL_BUFFER := sg13g2_buf_4
+
 # FINAL VIEWS
-export FINAL_SOURCE := 5_4_chains.odb
+export FINAL_SOURCE := 5_5_skew.odb
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
@@ -204,7 +219,7 @@ COMMON := $(FLOW)/load.tcl $(SDC_FUNC) $(KIT)
 TRUNK_INPUTS := $(FLOW)/trunk.tcl $(REPORTS)/reserved_tracks.txt
 BACK := $(COMMON) $(FLOW)/back.tcl $(FLOW)/padding.tcl $(FAST_LIB) $(SRAM_FAST_LIB) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco chains final gds clean FORCE
+.PHONY: synth floorplan rules pdn scan place_global place cts route_global route eco chains skew final gds clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -218,6 +233,7 @@ route_global: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 chains: $(BUILD)/5_4_chains.odb
+skew: $(BUILD)/5_5_skew.odb
 final: $(BUILD)/6_final.odb $(REPORTS)/final.png
 gds: $(BUILD)/6_final.gds
 
@@ -403,6 +419,30 @@ $(STAMPS)/5_4_chains: FORCE | $(BUILD)/5_3_eco.odb
 		$(FLOW)/eco_chains.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK),$(CHAIN_COMMAND))
 $(BUILD)/5_4_chains.odb: $(STAMPS)/5_4_chains
 	$(call run,$(CHAIN_COMMAND),5_4_chains)
+
+# USEFUL SKEW
+$(STAMPS)/5_4_chains_fast: FORCE | $(BUILD)/5_4_chains.odb
+	$(call stamp,$(BUILD)/5_4_chains.odb $(FLOW)/extract.tcl $(BACK),$(call extract,5_4_chains,fast,0.88))
+$(BUILD)/5_4_chains_fast.spef: $(STAMPS)/5_4_chains_fast
+	$(call run,$(call extract,5_4_chains,fast,0.88),5_4_extract_fast)
+
+$(STAMPS)/5_4_hold_%: FORCE | $(BUILD)/5_4_chains.odb $(BUILD)/5_4_chains_fast.spef
+	$(call stamp,$(BUILD)/5_4_chains.odb $(BUILD)/5_4_chains_fast.spef $(FLOW)/hold_view.tcl $(BACK) $(SDC_SHIFT),$(call hold_view,5_4_chains,$*))
+$(BUILD)/5_4_chains_hold_fast_%.tsv: $(STAMPS)/5_4_hold_%
+	$(call run,$(call hold_view,5_4_chains,$*),5_4_hold_fast_$*)
+
+SKEW_SETTINGS := ECO_STEP=skew ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_SOURCE=5_4_chains.odb \
+	ECO_SOURCE_SPEF=eco_chains_slow.spef ECO_TARGET=5_5_skew.odb \
+	ECO_HOLD_VIEWS="5_4_chains_hold_fast_func.tsv 5_4_chains_hold_fast_shift.tsv"
+SKEW_COMMAND := ($(SKEW_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_skew.tcl && \
+	$(SKEW_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl)
+SKEW_INPUTS := $(BUILD)/5_4_chains.odb $(BUILD)/eco_chains_slow.spef \
+	$(BUILD)/5_4_chains_hold_fast_func.tsv $(BUILD)/5_4_chains_hold_fast_shift.tsv
+
+$(STAMPS)/5_5_skew: FORCE | $(SKEW_INPUTS)
+	$(call stamp,$(SKEW_INPUTS) $(FLOW)/eco_skew.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK),$(SKEW_COMMAND))
+$(BUILD)/5_5_skew.odb: $(STAMPS)/5_5_skew
+	$(call run,$(SKEW_COMMAND),5_5_skew)
 
 # FINAL VIEWS
 $(STAMPS)/6_final: FORCE | $(BUILD)/$(FINAL_SOURCE)
