@@ -19,7 +19,10 @@ band.
 empty `build/` (run `full-10`) ends SIGNOFF FAIL on setup alone (-0.052 ns
 at 4 endpoints); every other sign-off check passes, DRC and LVS among
 them. The project's own clock-trunk rule report fails (504 trunk shapes
-off Metal4 and Metal5). Release 1.0 is not made.
+off Metal4 and Metal5). The useful-skew stage of commit 851b3cd, run on
+full-10's kept stages (run `full-10b`), ends SIGNOFF PASS (29 checks,
+setup +0.040 ns), and its views pass their checks; full-10b is not a
+rebuild from an empty `build/`. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -121,8 +124,9 @@ Open (each with its figure in `signoff/pending`):
   capture register launches paths with 0.79 to 6.4 ns to spare. Commit
   851b3cd adds a useful-skew stage (`5_5_skew`) that delays such a
   register's clock by one buffer where its hold at slow and fast allows;
-  it has not run in a rebuild from an empty `build/`. So the block is not
-  signed off.
+  on full-10's kept stages (run `full-10b`) it delayed 7 registers and
+  sign-off passed at +0.040 ns, but it has not run in a rebuild from an
+  empty `build/`. So the block is not signed off.
 - Clock trunk rule report: 504 trunk shapes off Metal4 and Metal5 beyond
   pin access on `full-10` (full-9 820, full-5 6,465). The clock cells
   moved clear of the reserved tracks took the trunk-first route's
@@ -132,8 +136,12 @@ Open (each with its figure in `signoff/pending`):
   range, since they have no guides after their own route, and from the
   trunk-first route's remaining violations. That second cause is not
   mended.
-- Views and integration tables were not built on `full-10`. The pin and
-  clock tables of the integration notes come from run `full-8b`.
+- Views were built on `full-10b`, not on `full-10`: LEF and Liberty at
+  slow and fast pass their checks. The pin and clock tables of the
+  integration notes still come from run `full-8b`.
+- The stage stamps hold the thread count, so any `make -C flow` target
+  called with another `THREADS` than the build's rebuilds the flow from
+  synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
 - Q drifts from unitary by about 0.25 LSB per update of one group, from a
   bias of +0.056 LSB per rotation in the angle unit's c and s. The
   estimator must reload a group's factors at least every 40 updates. The
