@@ -5,7 +5,7 @@ The slice ``qru`` is a hard block that the chip places four times, one
 for each quarter of the 256 tone groups. These notes give what the chip
 team needs to place, power, clock and time it. The ports, messages and
 registers are in the Surgut-QRU interface note, and the structure in the
-Surgut-QRU plan. Figures come from the final layout of run full-8b unless
+Surgut-QRU plan. Figures come from the final layout of run full-10b unless
 a line says otherwise.
 
 Placement in the chip
@@ -67,10 +67,10 @@ spacing beside it is 0.21 um, so the wire on the track stays legal.
 
 The views folder, ``build/flow/views``, holds the list of every span as
 the rule stage wrote it (``reserved_tracks.txt``, x and the low and high
-y in um), and the rule report (``rules.txt``). On run full-8b the report finds no block shape and
+y in um), and the rule report (``rules.txt``). On run full-10b the report finds no block shape and
 no obstruction on any of the 2,305 tracks, and padding holds (0 of 13,389
 padded cells short of a free site). Its clock trunk section fails, an
-open item of the block: 741 trunk shapes off Metal4 and Metal5 beyond
+open item of the block: 504 trunk shapes off Metal4 and Metal5 beyond
 pin access (run full-5 had 6,465, and 5 of 13,389 padded cells without
 a free site beside them).
 
@@ -89,8 +89,8 @@ the first VSS strap 75 um above the core's south edge, at y = 36.34 and
 straps of their net, 754 points on VDD and 684 on VSS.
 
 Sign-off holds the block's static IR drop to 3% of the supply on each
-rail, with the feed at exactly those crossings. Run full-8b read 0.165% on
-VDD and 0.162% on VSS, and 65.06 mW on the workload. The drop in the chip's
+rail, with the feed at exactly those crossings. Run full-10b read 0.164% on
+VDD and 0.169% on VSS, and 65.05 mW on the workload. The drop in the chip's
 grid down to TopMetal2 comes on top of the block's share. A different
 strap pitch or offset changes the feed points, and the block's figure
 holds only after the feed points of the sign-off configuration are
@@ -101,17 +101,17 @@ Clocks
 
 ``clk`` is the only clock input, at 115 MHz (8.696 ns) in functional mode
 and 20 MHz in scan shift. The table gives the clock tree's arrivals in
-run full-8b, from an ideal edge at the ``clk`` pin, at sign-off's
+run full-10b, from an ideal edge at the ``clk`` pin, at sign-off's
 capacitance scales and without derates, as the Liberty views count them.
 
 .. include:: clocks.rst
 
 - The chip's tree should treat the block's ``clk`` pin as a sink with an
-  insertion delay of 3.174 to 3.495 ns at slow and 1.371 to 1.526 ns at
+  insertion delay of 3.110 to 3.441 ns at slow and 1.333 to 1.493 ns at
   fast. The Liberty views carry the same figures as the pin's minimum and
   maximum clock tree path.
 - ``clk`` drives a load of 0.109 pF at slow (0.091 pF at fast; run full-5,
-  not read again on full-8b), mostly
+  not read again on full-10b), mostly
   the unloaded Metal5 feed from the west pin to the root at the centre of
   the band.
 - ``cfg_clk`` is made inside by the divider's clock gate, which passes
@@ -291,18 +291,16 @@ protected input. The 35 inputs that no cell reads have neither.
 The check of the abstract holds it to the final layout. It compares the
 size, and every pin with its direction, layer, shapes and antenna areas
 on its own net. It finds every reserved span free of obstruction, and
-every one of the block's 5,375,876 shapes on a routing layer under an
-obstruction or a pin. It passed on run full-5. On run full-8b it failed
-its cover section: two Metal4 shapes of ``delaynet_79_core_clk``, a via
-pad 5 nm inside the room cut out beside a reserved track, lay outside the
-obstructions; the abstract now obstructs such shapes on their own. On
-run full-9 it passes its size, pins and cover sections and fails its
-tracks section on one block Metal4 wire, 0.2 um wide, 0.235 um from the
-wire of the reserved track at x = 2132.64 um over a run of 1.04 um,
-against the check's 0.24 um for a run of 1 um or more; the kit asks
-0.24 um only beside a shape 0.39 um wide or more, which the check does
-not yet weigh. Until the check or the layout is mended, the abstract of
-full-9 is not fit to hand off without a look at that span.
+every one of the block's shapes on a routing layer under an obstruction
+or a pin. Beside a reserved track it allows the kit's 0.21 um to an
+obstruction that is 0.39 um wide or less, or that runs along the track
+for under 1 um, and 0.24 um otherwise. On run full-10b it passes every
+section, with 5,559,574 block shapes covered. It failed on two earlier
+runs. On full-8b a via pad lay 5 nm inside
+the room cut out beside a reserved track, outside the obstructions; such
+shapes are now obstructed on their own. On full-9 the check failed a
+0.2 um wide wire 0.235 um from a track, under a rule that did not yet
+weigh the width.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -326,15 +324,15 @@ the functional mode only.
   timed by the shift SDC alone.
 - The clock-to-output of each output is its latest path. The earliest
   path can be much sooner, by up to 2.62 ns at slow and 0.99 ns at fast
-  (``pre_data[32]``, 1.60 ns after the ``clk`` edge at fast against the
-  model's 2.57 ns). For hold at the chip, use the earliest figures, which
+  on run full-8b (``pre_data[32]``, 1.60 ns after the ``clk`` edge at fast
+  against the model's 2.57 ns). For hold at the chip, use the earliest figures, which
   the Liberty check's report of the fast corner lists for every output.
 
 The check of each Liberty view times the final netlist with that
 corner's SPEF and compares every setup, hold and clock-to-output figure
 at every port with the Liberty, at 10 fF on each output. It allows 0.01
-ns. On run full-8b all 678 figures of each view agree within 0.0005 ns at
-slow and 0.0004 ns at fast, as on run full-5.
+ns. On run full-10b all 678 figures of each view agree within 0.0005 ns at
+slow and 0.0004 ns at fast, as on runs full-5 and full-8b.
 
 Pin positions
 -------------
