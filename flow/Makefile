@@ -419,6 +419,11 @@ $(STAMPS)/5_4_chains: FORCE | $(BUILD)/5_3_eco.odb
 		$(FLOW)/eco_chains.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK),$(CHAIN_COMMAND))
 $(BUILD)/5_4_chains.odb: $(STAMPS)/5_4_chains
 	$(call run,$(CHAIN_COMMAND),5_4_chains)
+# The chain stage's route session writes its extraction beside its
+# database; the useful-skew stage reads it. Without this rule make stops
+# on a build/ that has not yet held it.
+$(BUILD)/eco_chains_slow.spef: $(BUILD)/5_4_chains.odb
+	@test -f $@ || { echo "$@ was not written by 5_4_chains"; exit 1; }
 
 # USEFUL SKEW
 $(STAMPS)/5_4_chains_fast: FORCE | $(BUILD)/5_4_chains.odb
