@@ -174,12 +174,12 @@ Second review
      - Port budgets count from the mean clock arrival at the registers, so
        insertion delay is not in the 1.4 ns. The register sits at the west
        edge beside its pin.
-     - sign-off timing of ``cfg_phase`` at both corners. In run full-10
-       (a clean rebuild of one commit, with the final clock tree) the
+     - sign-off timing of ``cfg_phase`` at both corners. In run full-11
+       (the rebuild of release 1.0, with the final clock tree) the
        functional output budget of ``cfg_phase`` from
        ``u_clock.cfg_phase_reg`` is met with 0.725 ns to spare at slow,
-       1.011 ns at typical and 1.158 ns at fast (full-8: 0.610, 0.942
-       and 1.115 ns).
+       1.011 ns at typical and 1.158 ns at fast, as in full-10 (full-8:
+       0.610, 0.942 and 1.115 ns).
    * - S6
      - Five multipliers need a 9-cycle loop against the limit of 8.
      - serious

@@ -5,7 +5,7 @@ The slice ``qru`` is a hard block that the chip places four times, one
 for each quarter of the 256 tone groups. These notes give what the chip
 team needs to place, power, clock and time it. The ports, messages and
 registers are in the Surgut-QRU interface note, and the structure in the
-Surgut-QRU plan. Figures come from the final layout of run full-10b unless
+Surgut-QRU plan. Figures come from the final layout of run full-11 unless
 a line says otherwise.
 
 Placement in the chip
@@ -67,7 +67,7 @@ spacing beside it is 0.21 um, so the wire on the track stays legal.
 
 The views folder, ``build/flow/views``, holds the list of every span as
 the rule stage wrote it (``reserved_tracks.txt``, x and the low and high
-y in um), and the rule report (``rules.txt``). On run full-10b the report finds no block shape and
+y in um), and the rule report (``rules.txt``). On run full-11 the report finds no block shape and
 no obstruction on any of the 2,305 tracks, and padding holds (0 of 13,389
 padded cells short of a free site). Its clock trunk section fails, an
 open item of the block: 504 trunk shapes off Metal4 and Metal5 beyond
@@ -89,7 +89,7 @@ the first VSS strap 75 um above the core's south edge, at y = 36.34 and
 straps of their net, 754 points on VDD and 684 on VSS.
 
 Sign-off holds the block's static IR drop to 3% of the supply on each
-rail, with the feed at exactly those crossings. Run full-10b read 0.164% on
+rail, with the feed at exactly those crossings. Run full-11 read 0.164% on
 VDD and 0.169% on VSS, and 65.05 mW on the workload. The drop in the chip's
 grid down to TopMetal2 comes on top of the block's share. A different
 strap pitch or offset changes the feed points, and the block's figure
@@ -101,7 +101,7 @@ Clocks
 
 ``clk`` is the only clock input, at 115 MHz (8.696 ns) in functional mode
 and 20 MHz in scan shift. The table gives the clock tree's arrivals in
-run full-10b, from an ideal edge at the ``clk`` pin, at sign-off's
+run full-11, from an ideal edge at the ``clk`` pin, at sign-off's
 capacitance scales and without derates, as the Liberty views count them.
 
 .. include:: clocks.rst
@@ -111,7 +111,7 @@ capacitance scales and without derates, as the Liberty views count them.
   fast. The Liberty views carry the same figures as the pin's minimum and
   maximum clock tree path.
 - ``clk`` drives a load of 0.109 pF at slow (0.091 pF at fast; run full-5,
-  not read again on full-10b), mostly
+  not read again on full-11), mostly
   the unloaded Metal5 feed from the west pin to the root at the centre of
   the band.
 - ``cfg_clk`` is made inside by the divider's clock gate, which passes
@@ -294,7 +294,7 @@ on its own net. It finds every reserved span free of obstruction, and
 every one of the block's shapes on a routing layer under an obstruction
 or a pin. Beside a reserved track it allows the kit's 0.21 um to an
 obstruction that is 0.39 um wide or less, or that runs along the track
-for under 1 um, and 0.24 um otherwise. On run full-10b it passes every
+for under 1 um, and 0.24 um otherwise. On run full-11 it passes every
 section, with 5,559,574 block shapes covered. It failed on two earlier
 runs. On full-8b a via pad lay 5 nm inside
 the room cut out beside a reserved track, outside the obstructions; such
@@ -331,7 +331,7 @@ the functional mode only.
 The check of each Liberty view times the final netlist with that
 corner's SPEF and compares every setup, hold and clock-to-output figure
 at every port with the Liberty, at 10 fF on each output. It allows 0.01
-ns. On run full-10b all 678 figures of each view agree within 0.0005 ns at
+ns. On run full-11 all 678 figures of each view agree within 0.0005 ns at
 slow and 0.0004 ns at fast, as on runs full-5 and full-8b.
 
 Pin positions

@@ -8,31 +8,37 @@ one flat block, `qru`, in IHP SG13G2 for 115 MHz at the slow corner, with
 eight 512x64 SRAM banks, a ten-multiplier complex rotator, an angle unit, a
 bank crossbar, a sequencer and an AXI4-Lite register file.
 
-![routed layout](runs/full10.png)
+![routed layout](runs/full11.png)
 
-The picture is the final layout of run `full-10` (see `runs/runs.rst`):
+The picture is the final layout of run `full-11` (see `runs/runs.rst`):
 even banks along the north edge in R0, odd banks along the south edge in
 MX, the corridor between banks 2/3 and 4/5, and the routed logic in the
 band.
 
-**Status: not signed off.** The clean rebuild of commit c15b228 from an
-empty `build/` (run `full-10`) ends SIGNOFF FAIL on setup alone (-0.052 ns
-at 4 endpoints); every other sign-off check passes, DRC and LVS among
-them. The project's own clock-trunk rule report fails (504 trunk shapes
-off Metal4 and Metal5). The useful-skew stage of commit 851b3cd, run on
-full-10's kept stages (run `full-10b`), ends SIGNOFF PASS (29 checks,
-setup +0.040 ns), and its views pass their checks; full-10b is not a
-rebuild from an empty `build/`. Release 1.0 is not made.
+**Status.** Run `full-11` ends SIGNOFF PASS for `qru` (28 checks with
+the record written, setup +0.040 ns, hold +0.024 ns), DRC and LVS among
+them, and its views pass their own checks. It is `make signoff` from an
+empty `build/` at commit d305f28, which stopped before the useful-skew
+stage on a missing make rule, then the same `make signoff` at commit
+f8b7ebd (that rule alone) over the same `build/`; the stamps redid no
+stage before it, and the final database is byte for byte full-10b's. So
+its stages were all made by flow files of the same content at both
+commits, but it is not one uninterrupted run of one commit. Release 1.0
+is the commit that records it, with `signoff run signoff/qru.toml
+--release` on it (tag `v1.0`; its record is in `runs/runs.rst`). One of
+the project's three rule reports still fails: the clock trunk has 504
+shapes off Metal4 and Metal5 beyond pin access (see Open). So the block
+is not signed off against the statement of work's manufacturability
+reports, although the `signoff` command passes.
 
 ## Targets and results
 
-The figures come from run `full-10`: `make signoff SIGNOFF_ARGS=--record`
-from an empty `build/` at commit c15b228 (flow 3.95 h on 8 threads, of
-which it shared the first 25 minutes, sign-off 32 min, own checks about
-8 min), with `signoff run signoff/qru.toml` (signoff 1.6d) and the own
-checks. The column `full-9` is the clean rebuild of commit c2e7fc1 before
-it. Commit 851b3cd, after full-10, adds the useful-skew stage `5_5_skew`
-to the flow; no rebuild from an empty `build/` has run it (see Open).
+The figures come from run `full-11`: `make signoff SIGNOFF_ARGS=--record`
+on 8 threads from an empty `build/` at commit d305f28, resumed at commit
+f8b7ebd after `5_4_chains` (4.24 h of flow stages, sign-off 33 min, own
+checks about 8 min), with `signoff run signoff/qru.toml` (signoff 1.6d)
+and the own checks. The column `full-10` is the clean rebuild of commit
+c15b228, without the useful-skew stage `5_5_skew`.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
 since. The outline is derived from the first pass's routed cell area of
@@ -40,39 +46,39 @@ since. The outline is derived from the first pass's routed cell area of
 4405.92 x 1258.74 um in a die of 4426.08 x 1281.42 um, set in the flow as
 `CELL_AREA`.
 
-| target | specification | full-10 (clean rebuild) | full-9 (clean rebuild) | source |
+| target | specification | full-11 (clean rebuild, release 1.0) | full-10 (clean rebuild) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass, slack fails | SIGNOFF FAIL: 27 pass, slack fails | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 27 pass, slack fails | `signoff run` |
 | update throughput | at most 256 cycles per update | 227 | 227 | bench `+test=workload`, sign-off bench check |
 | read-rotate-write loop | at most 8 cycles | 7 on the final netlist | 7 | own check `scripts/loop_cycles.sh` |
-| core clock | 115 MHz at slow, 1.08 V, 125 C | setup -0.052 ns, 4 endpoints, TNS -0.109 ns | setup -0.076 ns, 6 endpoints, TNS -0.269 ns | sign-off slack |
-| hold | met at every corner | met in both modes at slow, typical and fast; worst +0.024 ns | worst +0.007 ns | sign-off slack |
-| skew within core_clk | at most 0.6 ns | 0.348 ns at slow, 0.167 fast, 0.223 typical | 0.340 ns at slow, 0.153 fast, 0.215 typical | own check |
-| clock pin slew | at most 150 ps at typical | 133.4 ps | 134.7 ps | sign-off clocks check |
-| port skew | at most 0.5 ns | 0.170 ns at slow | 0.169 ns | sign-off clocks check |
-| cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis, 107,145 in the final layout | 74,375; 107,283 | sign-off |
+| core clock | 115 MHz at slow, 1.08 V, 125 C | setup +0.040 ns at slow (+1.011 at typical, +1.158 at fast) | setup -0.052 ns, 4 endpoints, TNS -0.109 ns | sign-off slack |
+| hold | met at every corner | met in both modes at slow, typical and fast; worst +0.024 ns | worst +0.024 ns | sign-off slack |
+| skew within core_clk | at most 0.6 ns | 0.348 ns at slow, 0.167 fast, 0.223 typical | 0.348 ns at slow, 0.167 fast, 0.223 typical | own check |
+| clock pin slew | at most 150 ps at typical | 133.4 ps | 133.4 ps | sign-off clocks check |
+| port skew | at most 0.5 ns | 0.170 ns at slow | 0.170 ns | sign-off clocks check |
+| cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis, 107,152 in the final layout | 74,375; 107,145 | sign-off |
 | die area | at most 5,672,000 um2 | 5,671,667 um2 | the same | sign-off goals |
-| utilisation | 52% of the routed design | 51.11% | 51.15% | sign-off placement |
+| utilisation | 52% of the routed design | 51.11% | 51.11% | sign-off placement |
 | routing | no overflow, no DRC | no overflow; router violations 0; routing check clean, no open | the same | sign-off routing |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | clean | sign-off lvs |
 | DRC | clean | clean, the kit's main rules (density not checked; the SRAMs as the kit's black boxes) | clean | sign-off drc |
 | antenna | none over the kit's ratio | none | none | sign-off antenna |
 | electrical | Liberty limits | none over | none over | sign-off electrical |
-| IR drop | 3% of the supply | 0.169% | 0.168% | sign-off ir |
-| power | | 65.02 mW on the workload | 65.15 mW | sign-off power |
+| IR drop | 3% of the supply | 0.169% (VSS; VDD 0.164%) | 0.169% | sign-off ir |
+| power | | 65.05 mW on the workload | 65.02 mW | sign-off power |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | the same | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, survivors listed | the same | sign-off mutants |
-| rule reports | trunk on Metal4/Metal5, reserved tracks free, padding | trunk fails: 504 shapes off Metal4/Metal5; tracks and padding pass | trunk fails: 820 | own check `scripts/check_rules.py` |
-| views | LEF and Liberty checked against the layout | not built on full-10 | Liberty at slow and fast pass; LEF passes with the width rule of c15b228 (it failed its tracks section under the earlier rule) | `make views` |
+| rule reports | trunk on Metal4/Metal5, reserved tracks free, padding | trunk fails: 504 shapes off Metal4/Metal5; tracks and padding pass | trunk fails: 504 | own check `scripts/check_rules.py` |
+| views | LEF and Liberty checked against the layout | LEF passes (size, pins, tracks, cover); Liberty at slow and fast pass, 0 of 678 figures off by over 0.01 ns | not built | `make views` |
 
 ## What is closed and what is open
 
-Closed at commit c15b228:
+Closed at release 1.0 (the flow of commit f8b7ebd):
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`, with generated pin and clock tables from run
-  `full-10b`).
+  `full-11`).
 - A bit-exact reference model with its own tests, and the testbench cases
   it generates. The model has an optional unbiased angle, which shows the
   cause of the factor drift (the plan's section Accuracy).
@@ -81,7 +87,7 @@ Closed at commit c15b228:
   mutants pass; `make ci` runs both.
 - Constraints for the `func` and `shift` modes.
 - The flow from synthesis to GDS as one chain, rebuilt by `make signoff`
-  from an empty `build/` (run `full-10`): synthesis, floorplan, rules, power
+  from an empty `build/` (run `full-11`, resumed once as above): synthesis, floorplan, rules, power
   grid, scan, placement with the SRAM output capture flops fixed at their
   pins, clock tree, repair at each corner with a setup margin of 0.35 ns
   and a transition bound of 0.75 ns on data nets, global route without
@@ -95,7 +101,10 @@ Closed at commit c15b228:
   routed database for the last misses (`5_4_chains`: rebuffer chains off
   failing paths, sizing, weak drivers made stronger on paths under
   0.15 ns, stronger drivers for slow register clock pins, named nets
-  routed again); then the final views and the GDS. After each detailed
+  routed again); a useful-skew stage (`5_5_skew`: one buffer ahead of the
+  clock pin of a register with an endpoint under 0.03 ns, where its own
+  launch slack and its hold at slow and at fast leave room); then the
+  final views and the GDS. After each detailed
   route, a net left with neither wires nor guides is given guides and
   routed again (`flow/back.tcl`, `guide_lost_nets`). After each
   legalisation from the clock tree on, clock cells with a trunk pin under a
@@ -103,6 +112,9 @@ Closed at commit c15b228:
   stage depends on
   the content of its inputs (`flow/stamp.py`), so a checkout laid anew
   over a kept `build/` redoes nothing.
+- Sign-off: SIGNOFF PASS on `full-11`, 29 checks, with setup met at
+  every corner (the useful-skew stage delayed 7 capture clock pins) and
+  hold met in both modes at every corner.
 - Sign-off's DRC runs the kit's main rule set, as a release of over 10,000
   cells does (`[decks] extra_rules = false`); with the extra rules as well, full-5's
   DRC took 12,340 s.
@@ -117,30 +129,23 @@ Closed at commit c15b228:
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at slow on the clean rebuild `full-10`: -0.052 ns at 4 endpoints
-  (TNS 0.109 ns), `u_angle.cycle[1]_reg` to `u_angle.norm_a[16]_reg` and
-  `b_imag[11]_reg`, and `u_rotator.x_0[4]_reg` to `sum_x_real_1[18]_reg`
-  and `sum_x_imag_1[23]_reg`, left by the chain stage's sizing. Each
-  capture register launches paths with 0.79 to 6.4 ns to spare. Commit
-  851b3cd adds a useful-skew stage (`5_5_skew`) that delays such a
-  register's clock by one buffer where its hold at slow and fast allows;
-  on full-10's kept stages (run `full-10b`) it delayed 7 registers and
-  sign-off passed at +0.040 ns, but it has not run in a rebuild from an
-  empty `build/`. So the block is not signed off.
+- One uninterrupted `make signoff` from an empty `build/` at one commit
+  that includes the useful-skew stage: `full-11` stopped once on the
+  missing make rule and was resumed at f8b7ebd over its own `build/`
+  (see Status). A rebuild of the release commit without a stop is still
+  to run.
 - Clock trunk rule report: 504 trunk shapes off Metal4 and Metal5 beyond
-  pin access on `full-10` (full-9 820, full-5 6,465). The clock cells
-  moved clear of the reserved tracks took the trunk-first route's
-  violations at the route stage from 95 nets (full-9) to 10. The rest
-  come from trunk nets that are left without wires after a detailed route
-  or an antenna round inside the ECO and routed again on the full layer
-  range, since they have no guides after their own route, and from the
-  trunk-first route's remaining violations. That second cause is not
-  mended.
-- Views were built on `full-10b`, not on `full-10`: LEF and Liberty at
-  slow and fast pass their checks. The integration notes' pin and clock
-  tables and their figures come from `full-10b` (tables generated by
-  `scripts/pin_table.py` and `scripts/clock_table.py`, run directly on its
-  final layout at 4 threads), since no clean rebuild has passed.
+  pin access on `full-11` (full-10 504, full-9 820, full-5 6,465). At the
+  route stage, nine tenths of them lie on the trunk nets that a detailed
+  route or an antenna round rips up: they keep their own wires without
+  guides, so they can't be routed again on their own layers and are
+  routed again on the full range. The rest lie on the nets that the
+  trunk-first route leaves in violations at a pin under a reserved
+  track. Four attempts: the clock layer range, the trunk-first route,
+  the clock-pin clearance (full-9's route-stage violations from 95 nets
+  to 10), and a trial that held the trunk as special wiring through the
+  route, which lost every trunk wire (the trial in `runs/runs.rst`); it
+  is not in the flow.
 - The stage stamps hold the thread count, so any `make -C flow` target
   called with another `THREADS` than the build's rebuilds the flow from
   synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
@@ -155,9 +160,10 @@ Open (each with its figure in `signoff/pending`):
   with other settings (another thread count) rewrites them and the next
   real run redoes those stages.
 - Two rebuilds of the same commit at the same thread count differed from
-  detailed placement on (full-8 against full-9: one register mirrored);
-  the two clones of full-10's session were byte for byte the same up to
-  the clock tree.
+  detailed placement on (full-8 against full-9: one register mirrored).
+  Since then the runs repeat: the two clones of full-10's session were
+  byte for byte the same up to the clock tree, and full-11 repeated
+  full-10's databases byte for byte up to `5_4_chains.odb`.
 
 ## Use
 
