@@ -24,8 +24,10 @@ f8b7ebd (that rule alone) over the same `build/`; the stamps redid no
 stage before it, and the final database is byte for byte full-10b's. So
 its stages were all made by flow files of the same content at both
 commits, but it is not one uninterrupted run of one commit. Release 1.0
-is the commit that records it, with `signoff run signoff/qru.toml
---release` on it (tag `v1.0`; its record is in `runs/runs.rst`). One of
+is commit 3eb816c, which records it (tag `v1.0`): `signoff run
+signoff/qru.toml --release` on it ends SIGNOFF PASS with 30 checks, the
+lock and the record among them (`runs/runs.rst`). The commits after it
+change only records and documents. One of
 the project's three rule reports still fails: the clock trunk has 504
 shapes off Metal4 and Metal5 beyond pin access (see Open). So the block
 is not signed off against the statement of work's manufacturability
@@ -112,7 +114,7 @@ Closed at release 1.0 (the flow of commit f8b7ebd):
   stage depends on
   the content of its inputs (`flow/stamp.py`), so a checkout laid anew
   over a kept `build/` redoes nothing.
-- Sign-off: SIGNOFF PASS on `full-11`, 29 checks, with setup met at
+- Sign-off: SIGNOFF PASS on `full-11`, 28 checks with the record written, with setup met at
   every corner (the useful-skew stage delayed 7 capture clock pins) and
   hold met in both modes at every corner.
 - Sign-off's DRC runs the kit's main rule set, as a release of over 10,000
@@ -127,7 +129,7 @@ Closed at release 1.0 (the flow of commit f8b7ebd):
   `tests/checks/selftest_phys.sh`; the LEF and Liberty checks of the views
   by `tests/checks/selftest_views.sh` (its run is in `runs/runs.rst`).
 
-Open (each with its figure in `signoff/pending`):
+Open (the trunk row with its figure in `signoff/pending`):
 
 - One uninterrupted `make signoff` from an empty `build/` at one commit
   that includes the useful-skew stage: `full-11` stopped once on the
