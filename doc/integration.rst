@@ -6,7 +6,8 @@ for each quarter of the 256 tone groups. These notes give what the chip
 team needs to place, power, clock and time it. The ports, messages and
 registers are in the Surgut-QRU interface note, and the structure in the
 Surgut-QRU plan. Figures come from the final layout of run full-11 unless
-a line says otherwise.
+a line says otherwise; run full-12, the rebuild of release 1.0.1, made the
+same final database byte for byte.
 
 Placement in the chip
 ---------------------

@@ -10,36 +10,31 @@ bank crossbar, a sequencer and an AXI4-Lite register file.
 
 ![routed layout](runs/full11.png)
 
-The picture is the final layout of run `full-11` (see `runs/runs.rst`):
-even banks along the north edge in R0, odd banks along the south edge in
-MX, the corridor between banks 2/3 and 4/5, and the routed logic in the
-band.
+The picture is the final layout of runs `full-11` and `full-12`, which
+are byte for byte the same (see `runs/runs.rst`): even banks along the
+north edge in R0, odd banks along the south edge in MX, the corridor
+between banks 2/3 and 4/5, and the routed logic in the band.
 
-**Status.** Run `full-11` ends SIGNOFF PASS for `qru` (28 checks with
-the record written, setup +0.040 ns, hold +0.024 ns), DRC and LVS among
-them, and its views pass their own checks. It is `make signoff` from an
-empty `build/` at commit d305f28, which stopped before the useful-skew
-stage on a missing make rule, then the same `make signoff` at commit
-f8b7ebd (that rule alone) over the same `build/`; the stamps redid no
-stage before it, and the final database is byte for byte full-10b's. So
-its stages were all made by flow files of the same content at both
-commits, but it is not one uninterrupted run of one commit. Release 1.0
-is commit 3eb816c, which records it (tag `v1.0`): `signoff run
-signoff/qru.toml --release` on it ends SIGNOFF PASS with 30 checks, the
-lock and the record among them (`runs/runs.rst`). The commits after it
-change only records and documents. One of
-the project's three rule reports still fails: the clock trunk has 504
-shapes off Metal4 and Metal5 beyond pin access (see Open). So the block
-is not signed off against the statement of work's manufacturability
-reports, although the `signoff` command passes.
+**Status.** Run `full-12` is one uninterrupted `make signoff` from an
+empty `build/` at commit fb7d65b, and ends SIGNOFF PASS for `qru` (28
+checks with the record written, setup +0.040 ns, hold +0.024 ns), DRC
+and LVS among them. Its databases are byte for byte those of `full-11`,
+the resumed rebuild that release 1.0 (tag `v1.0`, commit 3eb816c)
+recorded. Release 1.0.1 (tag `v1.0.1`) is commit fb7d65b, the commit
+that full-12 rebuilt: release 1.0's flow files with its records.
+`signoff run signoff/qru.toml --release` on it ends SIGNOFF PASS with 30 checks, the lock and the record among them
+(`runs/runs.rst`). One of the project's three rule reports still fails:
+the clock trunk has 504 shapes off Metal4 and Metal5 beyond pin access
+(see Open). So the block is not signed off against the statement of
+work's manufacturability reports, although the `signoff` command passes.
 
 ## Targets and results
 
-The figures come from run `full-11`: `make signoff SIGNOFF_ARGS=--record`
-on 8 threads from an empty `build/` at commit d305f28, resumed at commit
-f8b7ebd after `5_4_chains` (4.24 h of flow stages, sign-off 33 min, own
-checks about 8 min), with `signoff run signoff/qru.toml` (signoff 1.6d)
-and the own checks. The column `full-10` is the clean rebuild of commit
+The figures come from run `full-12`: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from an empty `build/` at commit fb7d65b, without a
+stop (4.30 h of flow stages, sign-off about 34 min, own checks about 7 min), with `signoff run
+signoff/qru.toml` (signoff 1.6d) and the own checks; `full-11` gave the
+same figures from the same databases. The column `full-10` is the clean rebuild of commit
 c15b228, without the useful-skew stage `5_5_skew`.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
@@ -48,9 +43,9 @@ since. The outline is derived from the first pass's routed cell area of
 4405.92 x 1258.74 um in a die of 4426.08 x 1281.42 um, set in the flow as
 `CELL_AREA`.
 
-| target | specification | full-11 (clean rebuild, release 1.0) | full-10 (clean rebuild) | source |
+| target | specification | full-12 (clean rebuild, release 1.0.1) | full-10 (clean rebuild) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 27 pass, slack fails | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (30 in the release run) | SIGNOFF FAIL: 27 pass, slack fails | `signoff run` |
 | update throughput | at most 256 cycles per update | 227 | 227 | bench `+test=workload`, sign-off bench check |
 | read-rotate-write loop | at most 8 cycles | 7 on the final netlist | 7 | own check `scripts/loop_cycles.sh` |
 | core clock | 115 MHz at slow, 1.08 V, 125 C | setup +0.040 ns at slow (+1.011 at typical, +1.158 at fast) | setup -0.052 ns, 4 endpoints, TNS -0.109 ns | sign-off slack |
@@ -75,12 +70,12 @@ since. The outline is derived from the first pass's routed cell area of
 
 ## What is closed and what is open
 
-Closed at release 1.0 (the flow of commit f8b7ebd):
+Closed at release 1.0.1 (commit fb7d65b, whose flow files are those of f8b7ebd):
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`, with generated pin and clock tables from run
-  `full-11`).
+  `full-11`, whose final layout is full-12's).
 - A bit-exact reference model with its own tests, and the testbench cases
   it generates. The model has an optional unbiased angle, which shows the
   cause of the factor drift (the plan's section Accuracy).
@@ -89,7 +84,7 @@ Closed at release 1.0 (the flow of commit f8b7ebd):
   mutants pass; `make ci` runs both.
 - Constraints for the `func` and `shift` modes.
 - The flow from synthesis to GDS as one chain, rebuilt by `make signoff`
-  from an empty `build/` (run `full-11`, resumed once as above): synthesis, floorplan, rules, power
+  from an empty `build/` without a stop (run `full-12`): synthesis, floorplan, rules, power
   grid, scan, placement with the SRAM output capture flops fixed at their
   pins, clock tree, repair at each corner with a setup margin of 0.35 ns
   and a transition bound of 0.75 ns on data nets, global route without
@@ -114,7 +109,7 @@ Closed at release 1.0 (the flow of commit f8b7ebd):
   stage depends on
   the content of its inputs (`flow/stamp.py`), so a checkout laid anew
   over a kept `build/` redoes nothing.
-- Sign-off: SIGNOFF PASS on `full-11`, 28 checks with the record written, with setup met at
+- Sign-off: SIGNOFF PASS on `full-12`, 28 checks with the record written, with setup met at
   every corner (the useful-skew stage delayed 7 capture clock pins) and
   hold met in both modes at every corner.
 - Sign-off's DRC runs the kit's main rule set, as a release of over 10,000
@@ -131,23 +126,21 @@ Closed at release 1.0 (the flow of commit f8b7ebd):
 
 Open (the trunk row with its figure in `signoff/pending`):
 
-- One uninterrupted `make signoff` from an empty `build/` at one commit
-  that includes the useful-skew stage: `full-11` stopped once on the
-  missing make rule and was resumed at f8b7ebd over its own `build/`
-  (see Status). A rebuild of the release commit without a stop is still
-  to run.
 - Clock trunk rule report: 504 trunk shapes off Metal4 and Metal5 beyond
-  pin access on `full-11` (full-10 504, full-9 820, full-5 6,465). At the
-  route stage, nine tenths of them lie on the trunk nets that a detailed
-  route or an antenna round rips up: they keep their own wires without
-  guides, so they can't be routed again on their own layers and are
-  routed again on the full range. The rest lie on the nets that the
-  trunk-first route leaves in violations at a pin under a reserved
-  track. Four attempts: the clock layer range, the trunk-first route,
-  the clock-pin clearance (full-9's route-stage violations from 95 nets
-  to 10), and a trial that held the trunk as special wiring through the
-  route, which lost every trunk wire (the trial in `runs/runs.rst`); it
-  is not in the flow.
+  pin access on `full-12` (full-11 the same, full-10 504, full-9 820,
+  full-5 6,465). 317 of them lie on the 12 trunk nets that the route
+  stage's antenna round ripped up: they keep their own wires without
+  guides, so the router could not route them again on their own layers,
+  and they were routed again on the full range. The ECO round's routes
+  lost 8 more so (69 shapes); the rest lie on nets whose pins the ECO
+  rounds changed and on the trunk-first routes' violation nets (a pin
+  under a reserved track). Five attempts: the clock layer range, the
+  trunk-first route, the clock-pin clearance, a trial that held the trunk
+  as special wiring (which lost every trunk wire), and putting a lost
+  net's own wires back before its next route. The last took the route
+  stage's figure from 353 to 65 in a trial on full-11's databases, with
+  the router's violations mended and no net open (`runs/runs.rst`,
+  trunk-restore); no rebuild has run it yet.
 - The stage stamps hold the thread count, so any `make -C flow` target
   called with another `THREADS` than the build's rebuilds the flow from
   synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
@@ -164,8 +157,9 @@ Open (the trunk row with its figure in `signoff/pending`):
 - Two rebuilds of the same commit at the same thread count differed from
   detailed placement on (full-8 against full-9: one register mirrored).
   Since then the runs repeat: the two clones of full-10's session were
-  byte for byte the same up to the clock tree, and full-11 repeated
-  full-10's databases byte for byte up to `5_4_chains.odb`.
+  byte for byte the same up to the clock tree, full-11 repeated
+  full-10's databases byte for byte up to `5_4_chains.odb`, and full-12
+  repeated full-11's in every stage.
 
 ## Use
 
