@@ -27,6 +27,9 @@ that full-12 rebuilt: release 1.0's flow files with its records.
 the clock trunk has 504 shapes off Metal4 and Metal5 beyond pin access
 (see Open). So the block is not signed off against the statement of
 work's manufacturability reports, although the `signoff` command passes.
+The commit after the release records changes `flow/back.tcl` against the
+trunk shapes and has not been rebuilt, so `make signoff` at the head of
+the branch makes another layout than release 1.0.1's.
 
 ## Targets and results
 
@@ -140,7 +143,12 @@ Open (the trunk row with its figure in `signoff/pending`):
   net's own wires back before its next route. The last took the route
   stage's figure from 353 to 65 in a trial on full-11's databases, with
   the router's violations mended and no net open (`runs/runs.rst`,
-  trunk-restore); no rebuild has run it yet.
+  trunk-restore). It is in `flow/back.tcl` (`detailed_route_all`:
+  `hold_guideless_wires`, `restore_held_wires`) from the commit after the
+  release records; no rebuild has run it yet.
+- The flow at the head of the branch is not release 1.0.1's: one rebuild
+  from an empty `build/` (about 5 hours) is to give its figures and the
+  trunk report's count.
 - The stage stamps hold the thread count, so any `make -C flow` target
   called with another `THREADS` than the build's rebuilds the flow from
   synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
