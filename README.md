@@ -18,7 +18,7 @@ between banks 2/3 and 4/5, and the routed logic in the band.
 **Status.** Run `full-12` is one uninterrupted `make signoff` from an
 empty `build/` at commit fb7d65b, and ends SIGNOFF PASS for `qru` (28
 checks with the record written, setup +0.040 ns, hold +0.024 ns), DRC
-and LVS among them. Its databases are byte for byte those of `full-11`,
+and LVS among them, and its views pass their own checks. Its databases are byte for byte those of `full-11`,
 the resumed rebuild that release 1.0 (tag `v1.0`, commit 3eb816c)
 recorded. Release 1.0.1 (tag `v1.0.1`) is commit fb7d65b, the commit
 that full-12 rebuilt: release 1.0's flow files with its records.
