@@ -349,11 +349,9 @@ Estimator duties
 Factor reload
 -------------
 
-The estimator must reload a group's factors at least every 40 updates of
-that group. Q drifts from unitary as updates add up, because the angle
-unit's c and s grow the norms of the columns that they rotate by 0.056 LSB
-a rotation on average. Over seeds 20 to 59 of the drift model, the worst
-values within 40 updates are 38.7 LSB in abs(Q^H Q - I), against the
-tests' bound of 48, and 30.5 LSB in abs(Q'R' - A), against 32. The first
-seed to pass a bound does so after 51 updates. The cause and the figures
-are in the Surgut-QRU plan, section Accuracy.
+The estimator must reload a group's factors at least every 20 updates of
+that group. Q drifts from unitary as updates add up, and corrections along
+a column of A make it drift faster than random ones. Within 20 updates
+abs(Q^H Q - I) stays within the tests' bound of 48 LSB and abs(Q'R' - A)
+within 32 LSB, for random corrections and for corrections along a column.
+The causes and the figures are in the Surgut-QRU plan, section Accuracy.

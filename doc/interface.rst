@@ -268,7 +268,8 @@ Where requests meet on one resource:
    * - an interrupt event and a write of 1 to its ``IRQ_STATUS`` bit in
        the same ``cfg_clk`` cycle
      - the bit stays set
-   * - a counter event and a read of that counter in the same cycle
+   * - a counter event in the core cycle that ends at the ``cfg_clk`` edge
+       at which a read of that counter takes its data
      - the read returns the value before the event
 
 Output words
@@ -290,7 +291,9 @@ Addresses are byte addresses. Registers are 32 bits wide and word
 aligned, and address bits 1:0 are ignored. A write to a read-only register
 or a read of a write-only one has no effect and returns OKAY (reads give
 0). An address outside the map returns SLVERR and reads give 0.
-``axi_wstrb`` selects the bytes written in read-write registers.
+``axi_wstrb`` selects the bytes written in every register that takes
+writes. Bits that the tables do not name read 0 and ignore writes. A read
+takes its data at the ``cfg_clk`` edge at which its address is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +317,10 @@ or a read of a write-only one has no effect and returns OKAY (reads give
      - ``COMMAND``
      - WO
      -
-     - bit 0 ``step``: writing 1 lets exactly one operation start while
-       ``hold`` is set
+     - bit 0 ``step``: writing 1 while ``hold`` is set lets the next
+       operation start, a dropped correction included. Steps do not add
+       up, a write while ``hold`` is clear does nothing, and clearing
+       ``hold`` or a core reset drops a step that waits.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -396,8 +401,8 @@ Interrupt causes, in ``IRQ_STATUS`` and ``IRQ_ENABLE``:
 
 ``cfg_irq`` is high while any cause is set and enabled. Counters are 32
 bits and wrap. They count every event, also two events in consecutive
-core cycles, and a read sees an event at most four core cycles after it
-happened.
+core cycles. A read of a counter or of ``IRQ_STATUS`` sees an event, and
+``cfg_irq`` shows it, at most four core cycles after it happened.
 
 An operation completes when its last word is written to the banks, which
 can be before its words have left on the ``pre_`` port. ``UPDATES`` and
@@ -424,11 +429,12 @@ and leaves the bank contents undefined. While it lasts, ``est_ready`` and
 operations that were not yet counted are lost.
 
 A configuration reset alone returns every register and counter to its
-reset value and ends any AXI4-Lite transfer without a response. While it
-lasts, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``,
-``axi_rvalid`` and ``cfg_irq`` are low. The core domain goes on with its
-operations, ``cfg_clk`` and ``cfg_phase`` keep running, and ``hold`` reads
-0, so operations are not held.
+reset value, except ``STATUS``, ``LOADED_LO`` and ``LOADED_HI``, which go on
+showing the core's state. It ends any AXI4-Lite transfer without a
+response. While it lasts, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_arready``, ``axi_rvalid`` and ``cfg_irq`` are low. The core domain
+goes on with its operations, ``cfg_clk`` and ``cfg_phase`` keep running,
+and ``hold`` reads 0, so operations are not held.
 
 With both resets low, ``cfg_clk`` stops low until they end. The first
 access on either port may be made in the first cycle after its reset ends.

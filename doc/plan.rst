@@ -118,9 +118,14 @@ is ``round(x, n)`` above.
         k = (sat(rnd(er * r4, 18 + L)), sat(rnd(ei * r4, 18 + L)))
         return c, s, k
 
-Over 200,000 random pairs spread over four decades of magnitude, c and s
-are within 1.5 LSB of the exact values and c^2 + abs(s)^2 is within
-3 LSB of 1.0. The reference model in ``model/`` holds the same procedure.
+We ran the procedure on 2,000,000 pairs whose magnitudes are each
+log-uniform from 3 to 32,000 LSB, with uniform phases and the parts
+rounded to integers. The worst errors are 1.73 LSB in c, 1.47 LSB in s and
+3.47 LSB in c^2 + abs(s)^2 against 1.0. They occur where abs(a) is much
+larger than abs(b), so that c is close to 1.0 (a = 1112 - 4471j with
+b = -13 + 26j gives c = 16382 against 16383.67). The script is in the
+run record ``model-accuracy`` (``runs/runs.rst``). The reference model in
+``model/`` holds the same procedure.
 
 Accuracy
 ~~~~~~~~
@@ -135,7 +140,8 @@ random data inside the scaling bound, 200 updates on 5 groups. An LSB is
    * - figure
      - measured
      - bound held by the tests
-   * - integer against floating-point update on the same inputs
+   * - Q'R' of the integer update against Q'R' of a floating-point Givens
+       update of the same Q, R, u and v
      - 4.5 LSB
      - 6 LSB
    * - one update, abs(Q'R' - (QR + uv^H))
@@ -158,12 +164,13 @@ of one group for each of the seeds 20 to 27 and takes about two minutes.
 The earlier figures of 30, 130 and 287 LSB came from a run whose script is
 not in the repository. Seed 20 of this script gives 41, 129 and 286 LSB.
 
-The cause is a bias in the angle unit. A rotation multiplies the squared
-norms of the two Q columns it acts on by c^2 + abs(s)^2, and over the
-angles of an update this is 1.0 + 0.056 LSB on average. With 14 rotations
-an update, the mean of diag(Q^H Q) grows by about 0.2 LSB an update, and
-the uneven growth of neighbouring columns spreads into the entries off the
-diagonal. The other candidates add no bias of note.
+On random corrections the cause is a bias in the angle unit. A rotation
+multiplies the squared norms of the two Q columns it acts on by c^2 +
+abs(s)^2, and over the angles of an update this is 1.0 + 0.056 LSB on
+average. With 14 rotations an update, the mean of diag(Q^H Q) grows by
+about 0.2 LSB an update, and the uneven growth of neighbouring columns
+spreads into the entries off the diagonal. The other candidates add no
+bias of note.
 
 - The rounding of the rotator's outputs changes the two squared norms by
   -0.005 LSB a rotation, against +0.113 LSB from c and s. Ties occur in 17
@@ -266,16 +273,44 @@ inputs are 64 LSB or more, the fix centres c^2 + abs(s)^2 on 1.0 within
 first-sweep angles on the rounding noise of w, which a correction along a
 column of A leaves below that column.
 
-The bounds in the first table hold for 40 updates of a group, which is what
-the tests run. We ran seeds 20 to 59 for 100 updates each
-(``PYTHONPATH=model python3 -m qru_model.drift --seeds 40 --updates 100
---angles rtl unbiased --bias-updates 0``). With the normative angle, the
-first seed to pass 48 LSB in abs(Q^H Q - I) does so after 51 updates, and
-the first to pass 32 LSB in abs(Q'R' - A) after 64. Within 40 updates the
-worst values are 38.7 and 30.5 LSB. The estimator must therefore reload a
-group's factors at least every 40 updates of that group. The fix alone
-would not lengthen this interval much, because abs(Q'R' - A) then passes
-32 LSB after 58 updates in the worst seed.
+The tests run 40 updates of a group on random corrections, and the bounds
+in the first table hold there. Corrections along a column of A drift
+faster. The first-sweep angles taken on the rounding noise of w below that
+column are large rotations, and each one adds rounding noise to Q. We ran
+1,000 groups of 40 such corrections, each loaded with random factors. Each
+correction takes u as 0.3 times a random column of QR over its norm, and v
+with uniform phases and magnitudes up to 1.0, scaled to the scaling bound.
+The run record ``model-accuracy`` holds the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data and angle
+     - within 20 updates, abs(Q^H Q - I)
+     - within 20 updates, abs(Q'R' - A)
+     - within 40 updates, abs(Q^H Q - I)
+     - first update over 48 LSB
+   * - random corrections, seeds 20 to 59, normative
+     - 25.7 LSB
+     - 14.9 LSB
+     - 38.7 LSB
+     - 51
+   * - column corrections, 1,000 groups, normative
+     - 38.0 LSB
+     - 20.7 LSB
+     - 71.9 LSB
+     - 28
+   * - column corrections, 1,000 groups, unbiased
+     - 37.1 LSB
+     - 19.8 LSB
+     - 62.9 LSB
+     - 27
+
+abs(Q'R' - A) stays within 32 LSB for 40 updates of either kind of data.
+The estimator must reload a group's factors at least every 20 updates of
+that group, and within that interval the bounds of the first table hold
+for both kinds. The fix alone would not lengthen the interval, since the
+column corrections pass 48 LSB as early with it.
 
 Update
 ------
@@ -312,7 +347,7 @@ cycles at steady state, with back-to-back updates of different groups.
    * - projection, lines in the order 0, 1, 2, 7, 6, 5, 4, 3
      - 32
    * - first sweep, rotations 6 to 1
-     - 80
+     - 78
    * - correction, eight complex products, between rotations 1 and 0
      - 4
    * - first sweep, rotation 0, with the products added to row 0 as it

@@ -152,11 +152,12 @@ Open (the trunk row with its figure in `signoff/pending`):
 - The stage stamps hold the thread count, so any `make -C flow` target
   called with another `THREADS` than the build's rebuilds the flow from
   synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
-- Q drifts from unitary by about 0.25 LSB per update of one group, from a
-  bias of +0.056 LSB per rotation in the angle unit's c and s. The
-  estimator must reload a group's factors at least every 40 updates. The
-  plan's section Accuracy gives the cause, a candidate fix in the model
-  and the figures; the RTL keeps the frozen angle unit.
+- Q drifts from unitary as updates of one group add up: by about 0.25 LSB
+  per update on random corrections, from a bias of +0.056 LSB per rotation
+  in the angle unit's c and s, and faster on corrections along a column of
+  A. The estimator must reload a group's factors at least every 20
+  updates. The plan's section Accuracy gives the causes, a candidate fix
+  in the model and the figures; the RTL keeps the frozen angle unit.
 - Two mutant survivors that change nothing at a port, listed with their
   reasons in `runs/runs.rst`.
 - The flow's stage stamps are written under `make -n` too, so a dry run
