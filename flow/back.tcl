@@ -274,76 +274,17 @@ proc guide_lost_nets {label} {
     return [llength $lost]
 }
 
-# HELD WIRES
-# The nets routed without guides (the clock trunk after its own route)
-# keep their wires through a detailed route only while no violation
-# touches them: the router rips up such a net near a violation and, with
-# no guide, leaves it without wires. The route stage of run full-11 lost
-# 12 trunk nets so in its antenna round, and their second route on every
-# layer gave 317 of the stage's 353 trunk shapes off Metal4 and Metal5.
-# So each such net's wiring is copied to a wire of its own before a
-# detailed route, and a net that the route left without wires gets the
-# copy back together with its new guides; the next route mends any
-# violation of the copy within those guides. A trial on full-11's
-# 5_2_route.odb put the 12 nets' wires of 5_2_trunk.odb back: the router
-# found 24 violations and mended them within the nets' new guides, and the
-# 12 nets kept 29 shapes off Metal4 and Metal5 in place of 317.
-proc hold_guideless_wires {} {
-    set block [ord::get_db_block]
-    set held {}
-    suppress_message ODB 62
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [llength [$net getGuides]] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set copy [odb::dbWire_create $block]
-        $copy append [$net getWire]
-        dict set held [$net getName] $copy
-    }
-    unsuppress_message ODB 62
-    return $held
-}
-
-proc restore_held_wires {label held} {
-    set block [ord::get_db_block]
-    set restored {}
-    dict for {name copy} $held {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
-            set wire [odb::dbWire_create $net]
-            $wire append $copy
-            lappend restored $name
-        }
-    }
-    if {[llength $restored]} {
-        utl::info FLW 144 "$label: [llength $restored] nets given back their wires from before the route: [lrange $restored 0 9]"
-    }
-}
-
-proc release_held_wires {held} {
-    suppress_message ODB 62
-    dict for {name copy} $held {
-        odb::dbWire_destroy $copy
-    }
-    unsuppress_message ODB 62
-}
-
 # A detailed route, then up to two more for the nets that it left without
-# wires or guides (guide_lost_nets), each such net with its held wiring
-# back where it had any. A net still without wires after that is reported
-# and left to sign-off's routing check.
+# wires or guides (guide_lost_nets). A net still without wires after that
+# is reported and left to sign-off's routing check.
 proc detailed_route_all {label args} {
-    set held [hold_guideless_wires]
     detailed_route {*}$args
     for {set pass 1} {$pass <= 2} {incr pass} {
         if {![guide_lost_nets "$label, after route $pass"]} {
-            release_held_wires $held
             return
         }
-        restore_held_wires "$label, after route $pass" $held
         detailed_route {*}$args
     }
-    release_held_wires $held
     set block [ord::get_db_block]
     set open 0
     foreach net [$block getNets] {

@@ -27,9 +27,9 @@ that full-12 rebuilt: release 1.0's flow files with its records.
 the clock trunk has 504 shapes off Metal4 and Metal5 beyond pin access
 (see Open). So the block is not signed off against the statement of
 work's manufacturability reports, although the `signoff` command passes.
-The commit after the release records changes `flow/back.tcl` against the
-trunk shapes and has not been rebuilt, so `make signoff` at the head of
-the branch makes another layout than release 1.0.1's.
+The flow files at the head of the branch are release 1.0.1's: a change
+to `flow/back.tcl` against the trunk shapes was rebuilt as `full-13`,
+which ended SIGNOFF FAIL on one slew, and was withdrawn (see Open).
 
 ## Targets and results
 
@@ -143,12 +143,19 @@ Open (the trunk row with its figure in `signoff/pending`):
   net's own wires back before its next route. The last took the route
   stage's figure from 353 to 65 in a trial on full-11's databases, with
   the router's violations mended and no net open (`runs/runs.rst`,
-  trunk-restore). It is in `flow/back.tcl` (`detailed_route_all`:
-  `hold_guideless_wires`, `restore_held_wires`) from the commit after the
-  release records; no rebuild has run it yet.
-- The flow at the head of the branch is not release 1.0.1's: one rebuild
-  from an empty `build/` (about 5 hours) is to give its figures and the
-  trunk report's count.
+  trunk-restore). In the rebuild `full-13` of the commit that put it into
+  `flow/back.tcl`, it never fired: the nets lost there had already lost
+  their wires when the copies were taken, in the antenna repair step
+  ahead of the route (`runs/runs.rst`, full-13). That rebuild ended with
+  421 trunk shapes, but SIGNOFF FAIL on one slew (below), and the change
+  is withdrawn, so the head's flow is release 1.0.1's again. Taking the
+  copies before the antenna repair has not been tried.
+- The ECO round and the chain stage repair electrical limits before their
+  routes and not after them. On `full-13`, whose only difference from
+  release 1.0.1's flow was the withdrawn change above, the ECO round's
+  route left one SRAM data input, `u_bank_3.u_sram.u_macro/A_DIN[39]`, at
+  a slew of 0.5998 ns at slow against a limit of 0.5952 ns, and sign-off
+  failed electrical. `full-12`'s layout has no pin over its limit.
 - The stage stamps hold the thread count, so any `make -C flow` target
   called with another `THREADS` than the build's rebuilds the flow from
   synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
