@@ -118,14 +118,18 @@ is ``round(x, n)`` above.
         k = (sat(rnd(er * r4, 18 + L)), sat(rnd(ei * r4, 18 + L)))
         return c, s, k
 
-We ran the procedure on 2,000,000 pairs whose magnitudes are each
-log-uniform from 3 to 32,000 LSB, with uniform phases and the parts
-rounded to integers. The worst errors are 1.73 LSB in c, 1.47 LSB in s and
-3.47 LSB in c^2 + abs(s)^2 against 1.0. They occur where abs(a) is much
-larger than abs(b), so that c is close to 1.0 (a = 1112 - 4471j with
-b = -13 + 26j gives c = 16382 against 16383.67). The script is in the
-run record ``model-accuracy`` (``runs/runs.rst``). The reference model in
-``model/`` holds the same procedure.
+For every pair with b not 0, c is within 2.03 LSB of abs(a)/r,
+abs(s - exact) is at most 2.02 LSB, and c^2 + abs(s)^2 is within 4.42 LSB
+of 1.0; b = 0 is exact. These are bounds derived from the procedure's
+truncations, not the largest errors of a sample. Each reciprocal square
+root depends only on the top 20 bits of its mantissa, so each error is
+bounded under every such value with the range of the exact value there
+and the largest rounding of each step, over every pair of values for
+abs(a)^2 and r^2 where c can be close to 1.0. The bound in c is nearly
+reached where abs(a) is much larger than abs(b): a = -5797 - 5790j with
+b = -3j gives c = 16382 against 16383.999, and c^2 + abs(s)^2 4.00 LSB
+below 1.0. The program is in the run record ``angle-bound`` (Runs). The
+reference model in ``model/`` holds the same procedure.
 
 Accuracy
 ~~~~~~~~
