@@ -144,12 +144,13 @@ Open (the trunk row with its figure in `signoff/pending`):
   stage's figure from 353 to 65 in a trial on full-11's databases, with
   the router's violations mended and no net open (`runs/runs.rst`,
   trunk-restore). In the rebuild `full-13` of the commit that put it into
-  `flow/back.tcl`, it never fired: the nets lost there had already lost
-  their wires when the copies were taken, in the antenna repair step
-  ahead of the route (`runs/runs.rst`, full-13). That rebuild ended with
-  421 trunk shapes, but SIGNOFF FAIL on one slew (below), and the change
-  is withdrawn, so the head's flow is release 1.0.1's again. Taking the
-  copies before the antenna repair has not been tried.
+  `flow/back.tcl`, it never fired: the nets lost there were not among
+  the copies, since the antenna repair step ahead of the route had
+  already taken their wires or given them guides (`runs/runs.rst`,
+  full-13). That rebuild ended with 421 trunk shapes, but SIGNOFF FAIL on
+  one slew (below), and the change is withdrawn, so the head's flow is
+  release 1.0.1's again. Taking the copies before the antenna repair has
+  not been tried.
 - The ECO round and the chain stage repair electrical limits before their
   routes and not after them. On `full-13`, whose only difference from
   release 1.0.1's flow was the withdrawn change above, the ECO round's
