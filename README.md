@@ -10,34 +10,39 @@ bank crossbar, a sequencer and an AXI4-Lite register file.
 
 ![routed layout](runs/full11.png)
 
-The picture is the final layout of runs `full-11` and `full-12`, which
-are byte for byte the same (see `runs/runs.rst`): even banks along the
+The picture is the final layout of runs `full-11`, `full-12` and
+`full-14`, whose pictures are byte for byte the same (see
+`runs/runs.rst`): even banks along the
 north edge in R0, odd banks along the south edge in MX, the corridor
 between banks 2/3 and 4/5, and the routed logic in the band.
 
-**Status.** Run `full-12` is one uninterrupted `make signoff` from an
-empty `build/` at commit fb7d65b, and ends SIGNOFF PASS for `qru` (28
-checks with the record written, setup +0.040 ns, hold +0.024 ns), DRC
-and LVS among them, and its views pass their own checks. Its databases are byte for byte those of `full-11`,
-the resumed rebuild that release 1.0 (tag `v1.0`, commit 3eb816c)
-recorded. Release 1.0.1 (tag `v1.0.1`) is commit fb7d65b, the commit
-that full-12 rebuilt: release 1.0's flow files with its records.
-`signoff run signoff/qru.toml --release` on it ends SIGNOFF PASS with 30 checks, the lock and the record among them
-(`runs/runs.rst`). One of the project's three rule reports still fails:
-the clock trunk has 504 shapes off Metal4 and Metal5 beyond pin access
-(see Open). So the block is not signed off against the statement of
-work's manufacturability reports, although the `signoff` command passes.
-The flow files at the head of the branch are release 1.0.1's: a change
-to `flow/back.tcl` against the trunk shapes was rebuilt as `full-13`,
-which ended SIGNOFF FAIL on one slew, and was withdrawn (see Open).
+**Status.** Release 1.0.2 (tag `v1.0.2`) is commit 26935ed: release
+1.0.1's flow files with the corrected plan, interface and integration
+notes. Run `full-14` is one uninterrupted `make signoff` from an empty
+`build/` at that commit, and ends SIGNOFF PASS for `qru` (28 checks with
+the record written, setup +0.040 ns, hold +0.024 ns), DRC and LVS among
+them, and its views pass their own checks. It gave the figures and the
+layout picture of `full-12`, the same rebuild of release 1.0.1 (commit
+fb7d65b) on another machine, whose databases were byte for byte those of
+`full-11` (release 1.0, tag `v1.0`, commit 3eb816c). `signoff run
+signoff/qru.toml --release` on commit 26935ed ends SIGNOFF PASS with 30
+checks, the lock and the record among them (`runs/runs.rst`). One of the
+project's three rule reports still fails: the clock trunk has 504 shapes
+off Metal4 and Metal5 beyond pin access (see Open). So the block is not
+signed off against the statement of work's manufacturability reports,
+although the `signoff` command passes. A change to `flow/back.tcl`
+against the trunk shapes was rebuilt as `full-13`, ended SIGNOFF FAIL on
+one slew, and was withdrawn (see Open); the commits after the release
+change only records.
 
 ## Targets and results
 
-The figures come from run `full-12`: `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from an empty `build/` at commit fb7d65b, without a
-stop (4.30 h of flow stages, sign-off about 34 min, own checks about 7 min), with `signoff run
-signoff/qru.toml` (signoff 1.6d) and the own checks; `full-11` gave the
-same figures from the same databases. The column `full-10` is the clean rebuild of commit
+The figures come from run `full-14`: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from an empty `build/` at commit 26935ed, without
+a stop (2.27 h of flow stages, sign-off and own checks about 18 min),
+with `signoff run signoff/qru.toml` (signoff 1.6d) and the own checks.
+`full-12` (commit fb7d65b, release 1.0.1, the same flow files, on another
+machine) and `full-11` gave the same figures. The column `full-10` is the clean rebuild of commit
 c15b228, without the useful-skew stage `5_5_skew`.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
@@ -46,7 +51,7 @@ since. The outline is derived from the first pass's routed cell area of
 4405.92 x 1258.74 um in a die of 4426.08 x 1281.42 um, set in the flow as
 `CELL_AREA`.
 
-| target | specification | full-12 (clean rebuild, release 1.0.1) | full-10 (clean rebuild) | source |
+| target | specification | full-14 (clean rebuild, release 1.0.2; full-12 the same) | full-10 (clean rebuild) | source |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (30 in the release run) | SIGNOFF FAIL: 27 pass, slack fails | `signoff run` |
 | update throughput | at most 256 cycles per update | 227 | 227 | bench `+test=workload`, sign-off bench check |
@@ -73,7 +78,7 @@ since. The outline is derived from the first pass's routed cell area of
 
 ## What is closed and what is open
 
-Closed at release 1.0.1 (commit fb7d65b, whose flow files are those of f8b7ebd):
+Closed at release 1.0.2 (commit 26935ed, whose flow files are those of f8b7ebd and of release 1.0.1):
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`) and the integration notes
@@ -87,7 +92,7 @@ Closed at release 1.0.1 (commit fb7d65b, whose flow files are those of f8b7ebd):
   mutants pass; `make ci` runs both.
 - Constraints for the `func` and `shift` modes.
 - The flow from synthesis to GDS as one chain, rebuilt by `make signoff`
-  from an empty `build/` without a stop (run `full-12`): synthesis, floorplan, rules, power
+  from an empty `build/` without a stop (runs `full-12` and `full-14`): synthesis, floorplan, rules, power
   grid, scan, placement with the SRAM output capture flops fixed at their
   pins, clock tree, repair at each corner with a setup margin of 0.35 ns
   and a transition bound of 0.75 ns on data nets, global route without
@@ -112,7 +117,7 @@ Closed at release 1.0.1 (commit fb7d65b, whose flow files are those of f8b7ebd):
   stage depends on
   the content of its inputs (`flow/stamp.py`), so a checkout laid anew
   over a kept `build/` redoes nothing.
-- Sign-off: SIGNOFF PASS on `full-12`, 28 checks with the record written, with setup met at
+- Sign-off: SIGNOFF PASS on `full-14` (and `full-12`), 28 checks with the record written, with setup met at
   every corner (the useful-skew stage delayed 7 capture clock pins) and
   hold met in both modes at every corner.
 - Sign-off's DRC runs the kit's main rule set, as a release of over 10,000
@@ -130,7 +135,7 @@ Closed at release 1.0.1 (commit fb7d65b, whose flow files are those of f8b7ebd):
 Open (the trunk row with its figure in `signoff/pending`):
 
 - Clock trunk rule report: 504 trunk shapes off Metal4 and Metal5 beyond
-  pin access on `full-12` (full-11 the same, full-10 504, full-9 820,
+  pin access on `full-14` (full-12 and full-11 the same, full-10 504, full-9 820,
   full-5 6,465). 317 of them lie on the 12 trunk nets that the route
   stage's antenna round ripped up: they keep their own wires without
   guides, so the router could not route them again on their own layers,
@@ -156,7 +161,8 @@ Open (the trunk row with its figure in `signoff/pending`):
   release 1.0.1's flow was the withdrawn change above, the ECO round's
   route left one SRAM data input, `u_bank_3.u_sram.u_macro/A_DIN[39]`, at
   a slew of 0.5998 ns at slow against a limit of 0.5952 ns, and sign-off
-  failed electrical. `full-12`'s layout has no pin over its limit.
+  failed electrical. The layout of `full-12` and `full-14` has no pin over
+  its limit.
 - The stage stamps hold the thread count, so any `make -C flow` target
   called with another `THREADS` than the build's rebuilds the flow from
   synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
@@ -175,8 +181,10 @@ Open (the trunk row with its figure in `signoff/pending`):
   detailed placement on (full-8 against full-9: one register mirrored).
   Since then the runs repeat: the two clones of full-10's session were
   byte for byte the same up to the clock tree, full-11 repeated
-  full-10's databases byte for byte up to `5_4_chains.odb`, and full-12
-  repeated full-11's in every stage.
+  full-10's databases byte for byte up to `5_4_chains.odb`, full-12
+  repeated full-11's in every stage, and full-14, on another machine,
+  repeated full-12's figures and picture (its databases were not
+  compared, as full-12's were no longer at hand).
 
 ## Use
 
