@@ -135,8 +135,11 @@ Accuracy
 ~~~~~~~~
 
 These figures are from the model's tests (``tests/test_model.py``), with
-random data inside the scaling bound, 200 updates on 5 groups. An LSB is
-2^-14.
+random factors and random corrections inside the scaling bound, 200
+updates on 5 groups. They hold for such data, not for every load and
+correction: the search's table below gives the largest errors found
+on others. An LSB is 2^-14, and each figure is the largest magnitude of any
+entry.
 
 .. list-table::
    :header-rows: 1
@@ -277,44 +280,120 @@ inputs are 64 LSB or more, the fix centres c^2 + abs(s)^2 on 1.0 within
 first-sweep angles on the rounding noise of w, which a correction along a
 column of A leaves below that column.
 
-The tests run 40 updates of a group on random corrections, and the bounds
-in the first table hold there. Corrections along a column of A drift
-faster. The first-sweep angles taken on the rounding noise of w below that
-column are large rotations, and each one adds rounding noise to Q. We ran
-1,000 groups of 40 such corrections, each loaded with random factors. Each
-correction takes u as 0.3 times a random column of QR over its norm, and v
-with uniform phases and magnitudes up to 1.0, scaled to the scaling bound.
-The run record ``model-accuracy`` holds the scripts.
+The tests run 40 updates of a group on random factors and random
+corrections, and the bounds in the first table hold there. They do not
+hold for every load and correction inside the scaling bound. Corrections
+along a column of A make the errors grow faster, most where the factors
+hold exact zeros (Q = I or a signed permutation, R diagonal) and where
+successive corrections fall on one column. With Q = I, w = Q^H u is zero
+above the line of that column, so after the first rotation each
+first-sweep rotation takes (0, k) with the same real k, and the procedure
+gives the same s for each. For some k that s is 16385, 1 LSB above 1.0 and within the angle
+unit's bound. The content of that line passes through every rotation of
+both sweeps, so the errors add with one sign instead of averaging out.
+Two examples:
+
+- Q = I, R = I and one correction u = (-7245 - 4412j) e_7 with v = 0:
+  every angle has c = 0, and the six first-sweep rotations above line 6
+  all have k = 8483 and s = 16385. Q'[7][7] = 16394 + 2j and
+  R'[7][7] = 16394 - 2j, so abs(Q^H Q - I), abs(Q'R' - A) and the error
+  against a floating-point update are each 20.0 LSB after this one update.
+- Q = I, R = 0.5 I and twenty equal corrections u = (-6010 - 6010j) e_7
+  with every v_j = -61 - 19j: abs(Q^H Q - I) passes 48 LSB at update 8
+  and reaches 178.7 LSB, and abs(Q'R' - A) passes 32 LSB at update 9 and
+  reaches 111.9 LSB.
+
+The search's table gives the largest errors that a search found within
+n updates of a load. It drew 500 streams of 20 updates for each of nine
+kinds of load and four kinds of correction. The loads are random
+factors; Q = I or a signed permutation with R diagonal, its entries equal
+or not; Q = I with R triangular; random Q with R diagonal; Q made of one
+to three Givens rotations; and Q within 10^-4.5 to 10^-1.5 of I. The
+corrections are the tests' random ones, and corrections along a column
+of A drawn afresh, on one column, or repeated. The search then climbed
+streams of corrections along a column towards each figure, changing one
+correction at a time and keeping each change that did not lower the
+figure: 2,032 climbs of 1,000 steps, and the best seven of each figure
+and count again over 10,000 steps, twice each. No drawn stream saturated
+an entry, and no climb kept a change that did. These are errors found,
+not bounds. The second climbs raised the largest found
+by 5 to 24% in abs(Q^H Q - I), by 7 to 69% in abs(Q'R' - A) and by up to
+179% in one update, so larger errors exist.
 
 .. list-table::
    :header-rows: 1
 
-   * - data and angle
-     - within 20 updates, abs(Q^H Q - I)
-     - within 20 updates, abs(Q'R' - A)
-     - within 40 updates, abs(Q^H Q - I)
-     - first update over 48 LSB
-   * - random corrections, seeds 20 to 59, normative
-     - 25.7 LSB
-     - 14.9 LSB
-     - 38.7 LSB
-     - 51
-   * - column corrections, 1,000 groups, normative
-     - 38.0 LSB
-     - 20.7 LSB
-     - 71.9 LSB
-     - 28
-   * - column corrections, 1,000 groups, unbiased
-     - 37.1 LSB
-     - 19.8 LSB
-     - 62.9 LSB
-     - 27
+   * - within n updates of a load
+     - abs(Q^H Q - I)
+     - abs(Q'R' - A)
+     - one update, abs(Q'R' - (QR + uv^H))
+     - one update against a floating-point Givens update
+   * - 1
+     - 31.4 LSB
+     - 28.8 LSB
+     - 28.8 LSB
+     - 28.8 LSB
+   * - 2
+     - 48.5 LSB
+     - 40.7 LSB
+     - 28.8 LSB
+     - 28.8 LSB
+   * - 3
+     - 68.9 LSB
+     - 46.8 LSB
+     - 28.8 LSB
+     - 28.8 LSB
+   * - 5
+     - 76.1 LSB
+     - 68.2 LSB
+     - 28.8 LSB
+     - 28.8 LSB
+   * - 10
+     - 135.2 LSB
+     - 112.3 LSB
+     - 80.0 LSB
+     - 28.8 LSB
+   * - 20
+     - 234.0 LSB
+     - 257.0 LSB
+     - 232.8 LSB
+     - 28.8 LSB
 
-abs(Q'R' - A) stays within 32 LSB for 40 updates of either kind of data.
-The estimator must reload a group's factors at least every 20 updates of
-that group, and within that interval the bounds of the first table hold
-for both kinds. The fix alone would not lengthen the interval, since the
-column corrections pass 48 LSB as early with it.
+Random corrections on random factors stayed within every bound of the
+first table for 20 updates. On the other loads they stayed within its
+bounds on abs(Q^H Q - I), abs(Q'R' - A) and one update against
+QR + uv^H, but reached 10.7 LSB against a floating-point update. The
+one-update error against QR + uv^H grows with the drift, since it counts
+(Q Q^H - I) u v^H.
+
+The only bound derived is on Q. A rotation adds c^2 + abs(s)^2 - 1 to
+the two diagonal entries of Q^H Q - I on its columns, mixes the rest by a
+matrix of norm at most sqrt(c^2 + abs(s)^2), and adds the rounding of its
+16 entries, each part within 0.5 LSB. From the angle unit's bound on
+c^2 + abs(s)^2, one update therefore raises the matrix 2-norm of
+Q^H Q - I, which is at least the magnitude of each entry, by at most
+145 LSB while that norm stays under 500 LSB. This is far above any error
+found, and no bound was derived for the product. The run record
+``accuracy-search`` (Runs) holds the scripts, their output and the
+derivation.
+
+So no reload interval longer than one update holds the first table's
+bounds on abs(Q^H Q - I) and abs(Q'R' - A) for every load and correction,
+and one update can pass its one-update bounds. The estimator must reload
+a group's factors
+
+- at least every 20 updates of that group, and
+- before the group's next correction, once its check of an update's
+  factors finds abs(Q^H Q - I) or abs(Q'R' - A) beyond the first table's
+  bounds. The check takes Q' and R' from the update's words on the
+  ``pre_`` port, and A from the estimator's own floating-point track.
+
+Every group's factors are then within those two bounds, except the
+factors of an update after which the check calls for a reload. In the
+search, an update from factors within both bounds left at most 62.7 LSB
+in abs(Q^H Q - I) and 69.4 LSB in abs(Q'R' - A). The first table's
+one-update figures have no check, and the search's table gives the
+largest found for them.
 
 Update
 ------

@@ -166,12 +166,16 @@ Open (the trunk row with its figure in `signoff/pending`):
 - The stage stamps hold the thread count, so any `make -C flow` target
   called with another `THREADS` than the build's rebuilds the flow from
   synthesis (it happened once in full-10b's clone, see `runs/runs.rst`).
-- Q drifts from unitary as updates of one group add up: by about 0.25 LSB
-  per update on random corrections, from a bias of +0.056 LSB per rotation
-  in the angle unit's c and s, and faster on corrections along a column of
-  A. The estimator must reload a group's factors at least every 20
-  updates. The plan's section Accuracy gives the causes, a candidate fix
-  in the model and the figures; the RTL keeps the frozen angle unit.
+- Q drifts from unitary as updates of one group add up, from a bias in
+  the angle unit's c and s on random corrections. Corrections along a
+  column of A, most on factors with exact zeros such as Q = I with R
+  diagonal, pass the accuracy bounds within a few updates, so no reload
+  interval longer than one update keeps every group within them. The
+  estimator must reload a group at the plan's interval, and sooner once
+  its check of the factors on the `pre_` port finds the bounds passed.
+  The plan's section Accuracy gives the causes, the rule, the largest
+  errors that a search found (not bounds), a derived bound on Q and a
+  candidate fix in the model; the RTL keeps the frozen angle unit.
 - Two mutant survivors that change nothing at a port, listed with their
   reasons in `runs/runs.rst`.
 - The flow's stage stamps are written under `make -n` too, so a dry run
