@@ -137,8 +137,8 @@ Accuracy
 These figures are from the model's tests (``tests/test_model.py``), with
 random factors and random corrections inside the scaling bound, 200
 updates on 5 groups. They hold for such data, not for every load and
-correction: the search's table below gives the largest errors found
-on others. An LSB is 2^-14, and each figure is the largest magnitude of any
+correction: the search's table below gives the largest errors found on
+others. An LSB is 2^-14, and each figure is the largest magnitude of any
 entry.
 
 .. list-table::
@@ -288,10 +288,10 @@ hold exact zeros (Q = I or a signed permutation, R diagonal) and where
 successive corrections fall on one column. With Q = I, w = Q^H u is zero
 above the line of that column, so after the first rotation each
 first-sweep rotation takes (0, k) with the same real k, and the procedure
-gives the same s for each. For some k that s is 16385, 1 LSB above 1.0 and within the angle
-unit's bound. The content of that line passes through every rotation of
-both sweeps, so the errors add with one sign instead of averaging out.
-Two examples:
+gives the same s for each. For some k that s is 16385, 1 LSB above 1.0
+and within the angle unit's bound. The content of that line passes
+through every rotation of both sweeps, so the errors add with one sign
+instead of averaging out. Two examples:
 
 - Q = I, R = I and one correction u = (-7245 - 4412j) e_7 with v = 0:
   every angle has c = 0, and the six first-sweep rotations above line 6

@@ -16,24 +16,28 @@ The picture is the final layout of runs `full-11`, `full-12` and
 north edge in R0, odd banks along the south edge in MX, the corridor
 between banks 2/3 and 4/5, and the routed logic in the band.
 
-**Status.** Release 1.0.2 (tag `v1.0.2`) is commit 26935ed: release
-1.0.1's flow files with the corrected plan, interface and integration
-notes. Run `full-14` is one uninterrupted `make signoff` from an empty
-`build/` at that commit, and ends SIGNOFF PASS for `qru` (28 checks with
-the record written, setup +0.040 ns, hold +0.024 ns), DRC and LVS among
-them, and its views pass their own checks. It gave the figures and the
-layout picture of `full-12`, the same rebuild of release 1.0.1 (commit
-fb7d65b) on another machine, whose databases were byte for byte those of
-`full-11` (release 1.0, tag `v1.0`, commit 3eb816c). `signoff run
-signoff/qru.toml --release` on commit 26935ed ends SIGNOFF PASS with 30
-checks, the lock and the record among them (`runs/runs.rst`). One of the
+**Status.** Release 1.0.3 (tag `v1.0.3`) is commit 1e99223: release
+1.0.2's flow files and layout, with the plan's section Accuracy, the
+integration notes' section Factor reload and the drift item under Open
+stated for every load and correction (run record `accuracy-search`).
+`signoff run signoff/qru.toml --release` on commit 1e99223, with the
+build of `full-14`, ends SIGNOFF PASS with 30 checks, the lock and the
+record among them, and `.ci/run` passes on that commit
+(`runs/runs.rst`). Run `full-14` is one uninterrupted `make signoff`
+from an empty `build/` at commit 26935ed (release 1.0.2, the same flow
+files), and ends SIGNOFF PASS for `qru` (28 checks with the record
+written, setup +0.040 ns, hold +0.024 ns), DRC and LVS among them, and
+its views pass their own checks. It gave the figures and the layout
+picture of `full-12`, the same rebuild of release 1.0.1 (commit fb7d65b)
+on another machine, whose databases were byte for byte those of
+`full-11` (release 1.0, tag `v1.0`, commit 3eb816c). One of the
 project's three rule reports still fails: the clock trunk has 504 shapes
 off Metal4 and Metal5 beyond pin access (see Open). So the block is not
 signed off against the statement of work's manufacturability reports,
 although the `signoff` command passes. A change to `flow/back.tcl`
 against the trunk shapes was rebuilt as `full-13`, ended SIGNOFF FAIL on
-one slew, and was withdrawn (see Open); the commits after the release
-change only records.
+one slew, and was withdrawn (see Open); the commits after release 1.0.3
+change only records, line breaks in the plan and this README.
 
 ## Targets and results
 
@@ -78,7 +82,7 @@ since. The outline is derived from the first pass's routed cell area of
 
 ## What is closed and what is open
 
-Closed at release 1.0.2 (commit 26935ed, whose flow files are those of f8b7ebd and of release 1.0.1):
+Closed at release 1.0.3 (commit 1e99223, whose flow files are those of f8b7ebd and of release 1.0.1):
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`) and the integration notes
