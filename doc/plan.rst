@@ -294,8 +294,8 @@ through every rotation of both sweeps, so the errors add with one sign
 instead of averaging out. Two examples:
 
 - Q = I, R = I and one correction u = (-7245 - 4412j) e_7 with v = 0:
-  every angle has c = 0, and the six first-sweep rotations above line 6
-  all have k = 8483 and s = 16385. Q'[7][7] = 16394 + 2j and
+  every angle has c = 0, and the six first-sweep rotations after the
+  first all take (0, 8483) and give s = 16385. Q'[7][7] = 16394 + 2j and
   R'[7][7] = 16394 - 2j, so abs(Q^H Q - I), abs(Q'R' - A) and the error
   against a floating-point update are each 20.0 LSB after this one update.
 - Q = I, R = 0.5 I and twenty equal corrections u = (-6010 - 6010j) e_7
@@ -303,8 +303,8 @@ instead of averaging out. Two examples:
   and reaches 178.7 LSB, and abs(Q'R' - A) passes 32 LSB at update 9 and
   reaches 111.9 LSB.
 
-The search's table gives the largest errors that a search found within
-n updates of a load. It drew 500 streams of 20 updates for each of nine
+The search's table below gives the largest errors that a search found
+within n updates of a load. It drew 500 streams of 20 updates for each of nine
 kinds of load and four kinds of correction. The loads are random
 factors; Q = I or a signed permutation with R diagonal, its entries equal
 or not; Q = I with R triangular; random Q with R diagonal; Q made of one
@@ -316,9 +316,9 @@ correction at a time and keeping each change that did not lower the
 figure: 2,032 climbs of 1,000 steps, and the best seven of each figure
 and count again over 10,000 steps, twice each. No drawn stream saturated
 an entry, and no climb kept a change that did. These are errors found,
-not bounds. The second climbs raised the largest found
-by 5 to 24% in abs(Q^H Q - I), by 7 to 69% in abs(Q'R' - A) and by up to
-179% in one update, so larger errors exist.
+not bounds. The second climbs raised the largest found by 5 to 24% in
+abs(Q^H Q - I), by 7 to 69% in abs(Q'R' - A) and by up to 179% in one
+update, so larger errors exist.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,7 @@ matrix of norm at most sqrt(c^2 + abs(s)^2), and adds the rounding of its
 16 entries, each part within 0.5 LSB. From the angle unit's bound on
 c^2 + abs(s)^2, one update therefore raises the matrix 2-norm of
 Q^H Q - I, which is at least the magnitude of each entry, by at most
-145 LSB while that norm stays under 500 LSB. This is far above any error
+145 LSB from a norm of at most 500 LSB. This is far above any error
 found, and no bound was derived for the product. The run record
 ``accuracy-search`` (Runs) holds the scripts, their output and the
 derivation.
