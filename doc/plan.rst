@@ -389,11 +389,14 @@ a group's factors
   ``pre_`` port, and A from the estimator's own floating-point track.
 
 Every group's factors are then within those two bounds, except the
-factors of an update after which the check calls for a reload. In the
-search, an update from factors within both bounds left at most 62.7 LSB
-in abs(Q^H Q - I) and 69.4 LSB in abs(Q'R' - A). The first table's
-one-update figures have no check, and the search's table gives the
-largest found for them.
+factors of an update after which the check calls for a reload. The rule
+was run in closed loop on the search's 20,256 streams, 40 updates each,
+with the quantized floating-point QR of A loaded wherever it called for a
+reload (run record ``accuracy-rule``). The factors of such an update
+reached at most 65.6 LSB in abs(Q^H Q - I) and 69.4 LSB in
+abs(Q'R' - A), and the rule reloaded once in 19.0 updates (once in 15.2
+on the climbed streams). The first table's one-update figures have no
+check, and the search's table gives the largest found for them.
 
 Update
 ------
