@@ -37,8 +37,10 @@ signed off against the statement of work's manufacturability reports,
 although the `signoff` command passes. A change to `flow/back.tcl`
 against the trunk shapes was rebuilt as `full-13`, ended SIGNOFF FAIL on
 one slew, and was withdrawn (see Open); the commits after release 1.0.3
-change only records, this README and the wording of the plan's section
-Accuracy (its figures and its rule are release 1.0.3's).
+change only records, this README and the plan's section Accuracy: more
+exact wording, and the reload rule's closed-loop run (`accuracy-rule`)
+in place of an open-loop figure; the rule and the search's figures are
+release 1.0.3's.
 
 ## Targets and results
 
