@@ -41,6 +41,11 @@ change only records, this README and the plan's section Accuracy: more
 exact wording, and the reload rule's closed-loop run (`accuracy-rule`)
 in place of an open-loop figure; the rule and the search's figures are
 release 1.0.3's.
+The head's route stage is not release 1.0.3's: it keeps the clock
+trunk's wires through the antenna repair (`flow/route_detail.tcl`),
+which a trial on full-14's databases took from 353 to 36 trunk shapes
+off Metal4 and Metal5 at that stage (run record `trunk-repair`); no
+rebuild has run it yet.
 
 ## Targets and results
 
