@@ -41,11 +41,9 @@ change only records, this README and the plan's section Accuracy: more
 exact wording, and the reload rule's closed-loop run (`accuracy-rule`)
 in place of an open-loop figure; the rule and the search's figures are
 release 1.0.3's.
-The head's route stage is not release 1.0.3's: it keeps the clock
-trunk's wires through the antenna repair (`flow/route_detail.tcl`),
-which a trial on full-14's databases took from 353 to 36 trunk shapes
-off Metal4 and Metal5 at that stage (run record `trunk-repair`); no
-rebuild has run it yet.
+A route-stage change against the trunk shapes was run as `full-15`, ended
+SIGNOFF FAIL on the same slew as full-13, and was withdrawn, so the
+head's flow files are release 1.0.3's.
 
 ## Targets and results
 
@@ -166,8 +164,10 @@ Open (the trunk row with its figure in `signoff/pending`):
   already taken their wires or given them guides (`runs/runs.rst`,
   full-13). That rebuild ended with 421 trunk shapes, but SIGNOFF FAIL on
   one slew (below), and the change is withdrawn, so the head's flow is
-  release 1.0.1's again. Taking the copies before the antenna repair has
-  not been tried.
+  release 1.0.1's again. Taking the copies before the antenna repair
+  took the route stage from 353 to 36 shapes in a trial (`trunk-repair`),
+  but its resumed run `full-15` ended with 594 shapes and the same slew
+  failure as full-13, so it is withdrawn too.
 - The ECO round and the chain stage repair electrical limits before their
   routes and not after them. On `full-13`, whose only difference from
   release 1.0.1's flow was the withdrawn change above, the ECO round's
