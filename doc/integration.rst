@@ -353,20 +353,22 @@ Factor reload
 The estimator must reload a group's factors at the interval that the
 Surgut-QRU plan gives in its section Accuracy, and sooner, before the
 group's next correction, once its own check of an update's factors finds
-the bounds given there passed. No reload interval longer than one update
+the limits given there passed. No reload interval longer than one update
 keeps every group within them. Each update sends all of Q' and every R'
 word that can be non-zero on the ``pre_`` port, so the check needs no
 read of the banks: it forms Q'^H Q' - I from the update's Q words, and
 Q'R' - A against the estimator's own floating-point track of A, the
 loaded product plus every correction sent since.
 
-These loads and corrections can pass the bounds within a few updates, and
+These loads and corrections can pass the limits within a few updates, and
 call for the early reloads:
 
 - corrections along a column of A, most on factors with exact zeros, such
   as Q = I or a signed permutation with R diagonal;
 - successive corrections on one column of A, repeated or not.
 
-On random factors with random corrections the bounds held in the model's
-tests. The plan gives the causes, the largest errors that a search found
-for each count of updates, and a derived bound on Q.
+Random factors with random corrections pass them seldom: the model's test
+of random updates stays within them, and the plan gives the largest
+figures of a longer run of such corrections. The plan also gives the
+causes, the largest errors that a search found for each count of
+updates, and a derived bound on Q.

@@ -134,19 +134,27 @@ reference model in ``model/`` holds the same procedure.
 Accuracy
 ~~~~~~~~
 
-These figures are from the model's tests (``tests/test_model.py``), with
-random factors and random corrections inside the scaling bound, 200
-updates on 5 groups. They hold for such data, not for every load and
-correction: the search's table below gives the largest errors found on
-others. An LSB is 2^-14, and each figure is the largest magnitude of any
-entry.
+These figures are the largest of one sample, the model's test of random
+updates (``tests/test_model.py``): random factors and the tests' random
+corrections inside the scaling bound, 200 updates on 5 groups. The last
+column gives the test's limits. They are not bounds: random factors with
+random corrections pass them too, seldom. A run of 350,000 streams of 40
+random corrections on random factors just loaded, with u of any norm
+from 0.0002 to 1 (run record ``accuracy-random``), found at most 8.3,
+24.9, 49.8 and 71.5 LSB in the four figures, in table order, and 8.3,
+19.6, 26.0 and 51.6 LSB within 20 updates of the load; 1.3% of its
+streams passed 48 LSB in abs(Q^H Q - I) within 40 updates. One update on
+random factors just loaded, with u of norm 0.001, reached 7.96 LSB
+against a floating-point update. The search's table below gives the
+largest errors found on other loads and corrections. An LSB is 2^-14,
+and each figure is the largest magnitude of any entry.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - measured
-     - bound held by the tests
+     - limit in the model's tests
    * - Q'R' of the integer update against Q'R' of a floating-point Givens
        update of the same Q, R, u and v
      - 4.5 LSB
@@ -280,18 +288,15 @@ inputs are 64 LSB or more, the fix centres c^2 + abs(s)^2 on 1.0 within
 first-sweep angles on the rounding noise of w, which a correction along a
 column of A leaves below that column.
 
-The tests run 40 updates of a group on random factors and random
-corrections, and the bounds in the first table hold there. They do not
-hold for every load and correction inside the scaling bound. Corrections
-along a column of A make the errors grow faster, most where the factors
-hold exact zeros (Q = I or a signed permutation, R diagonal) and where
-successive corrections fall on one column. With Q = I, w = Q^H u is zero
-above the line of that column, so after the first rotation each
-first-sweep rotation takes (0, k) with the same real k, and the procedure
-gives the same s for each. For some k that s is 16385, 1 LSB above 1.0
-and within the angle unit's bound. The content of that line passes
-through every rotation of both sweeps, so the errors add with one sign
-instead of averaging out. Two examples:
+Corrections along a column of A make the errors grow faster than random
+corrections do, most where the factors hold exact zeros (Q = I or a
+signed permutation, R diagonal) and where successive corrections fall on
+one column. With Q = I, w = Q^H u is zero above the line of that column,
+so after the first rotation each first-sweep rotation takes (0, k) with
+the same real k, and the procedure gives the same s for each. For some k
+that s is 16385, 1 LSB above 1.0 and within the angle unit's bound. The
+content of that line passes through every rotation of both sweeps, so the
+errors add with one sign instead of averaging out. Two examples:
 
 - Q = I, R = I and one correction u = (-7245 - 4412j) e_7 with v = 0:
   every angle has c = 0, and the six first-sweep rotations after the
@@ -359,12 +364,13 @@ update, so larger errors exist.
      - 232.8 LSB
      - 28.8 LSB
 
-Random corrections on random factors stayed within every bound of the
-first table for 20 updates. On the other loads they stayed within its
-bounds on abs(Q^H Q - I), abs(Q'R' - A) and one update against
-QR + uv^H, but reached 10.7 LSB against a floating-point update. The
-one-update error against QR + uv^H grows with the drift, since it counts
-(Q Q^H - I) u v^H.
+In the search's sample, the tests' random corrections on random factors
+stayed within every limit of the first table for 20 updates, though rarer
+cases pass its first and last figures within 20 updates (above). On the
+other loads they stayed within its limits on abs(Q^H Q - I),
+abs(Q'R' - A) and one update against QR + uv^H, but reached 10.7 LSB
+against a floating-point update. The one-update error against QR + uv^H grows with
+the drift, since it counts (Q Q^H - I) u v^H.
 
 The only bound derived is on Q. A rotation adds c^2 + abs(s)^2 - 1 to
 the two diagonal entries of Q^H Q - I on its columns, mixes the rest by a
@@ -378,17 +384,17 @@ found, and no bound was derived for the product. The run record
 derivation.
 
 So no reload interval longer than one update holds the first table's
-bounds on abs(Q^H Q - I) and abs(Q'R' - A) for every load and correction,
-and one update can pass its one-update bounds. The estimator must reload
+limits on abs(Q^H Q - I) and abs(Q'R' - A) for every load and correction,
+and one update can pass its one-update limits. The estimator must reload
 a group's factors
 
 - at least every 20 updates of that group, and
 - before the group's next correction, once its check of an update's
   factors finds abs(Q^H Q - I) or abs(Q'R' - A) beyond the first table's
-  bounds. The check takes Q' and R' from the update's words on the
+  limits. The check takes Q' and R' from the update's words on the
   ``pre_`` port, and A from the estimator's own floating-point track.
 
-Every group's factors are then within those two bounds, except the
+Every group's factors are then within those two limits, except the
 factors of an update after which the check calls for a reload. The rule
 was run in closed loop on the search's 20,256 streams, 40 updates each,
 with the quantized floating-point QR of A loaded wherever it called for a

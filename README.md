@@ -37,10 +37,13 @@ signed off against the statement of work's manufacturability reports,
 although the `signoff` command passes. A change to `flow/back.tcl`
 against the trunk shapes was rebuilt as `full-13`, ended SIGNOFF FAIL on
 one slew, and was withdrawn (see Open); the commits after release 1.0.3
-change only records, this README and the plan's section Accuracy: more
-exact wording, and the reload rule's closed-loop run (`accuracy-rule`)
-in place of an open-loop figure; the rule and the search's figures are
-release 1.0.3's.
+change only records, this README, the integration notes' section Factor
+reload and the plan's section Accuracy: more exact wording, the reload
+rule's closed-loop run (`accuracy-rule`) in place of an open-loop
+figure, and the first table's figures stated as the limits of the
+model's test, not bounds, with the largest figures of a run of random
+corrections of any size (`accuracy-random`); the rule and the search's
+figures are release 1.0.3's.
 A route-stage change against the trunk shapes was run as `full-15`, ended
 SIGNOFF FAIL on the same slew as full-13, and was withdrawn, so the
 head's flow files are release 1.0.3's.
@@ -181,10 +184,11 @@ Open (the trunk row with its figure in `signoff/pending`):
 - Q drifts from unitary as updates of one group add up, from a bias in
   the angle unit's c and s on random corrections. Corrections along a
   column of A, most on factors with exact zeros such as Q = I with R
-  diagonal, pass the accuracy bounds within a few updates, so no reload
-  interval longer than one update keeps every group within them. The
-  estimator must reload a group at the plan's interval, and sooner once
-  its check of the factors on the `pre_` port finds the bounds passed.
+  diagonal, pass the plan's accuracy limits within a few updates, and
+  random corrections on random factors pass them seldom, so no reload
+  interval longer than one update keeps every group within them. The estimator must reload a group at the plan's
+  interval, and sooner once its check of the factors on the `pre_` port
+  finds the limits passed.
   The plan's section Accuracy gives the causes, the rule, the largest
   errors that a search found (not bounds), a derived bound on Q and a
   candidate fix in the model; the RTL keeps the frozen angle unit.
