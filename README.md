@@ -16,37 +16,31 @@ The picture is the final layout of runs `full-11`, `full-12` and
 north edge in R0, odd banks along the south edge in MX, the corridor
 between banks 2/3 and 4/5, and the routed logic in the band.
 
-**Status.** Release 1.0.3 (tag `v1.0.3`) is commit 1e99223: release
-1.0.2's flow files and layout, with the plan's section Accuracy, the
-integration notes' section Factor reload and the drift item under Open
-stated for every load and correction (run record `accuracy-search`).
-`signoff run signoff/qru.toml --release` on commit 1e99223, with the
-build of `full-14`, ends SIGNOFF PASS with 30 checks, the lock and the
-record among them, and `.ci/run` passes on that commit
-(`runs/runs.rst`). Run `full-14` is one uninterrupted `make signoff`
-from an empty `build/` at commit 26935ed (release 1.0.2, the same flow
-files), and ends SIGNOFF PASS for `qru` (28 checks with the record
-written, setup +0.040 ns, hold +0.024 ns), DRC and LVS among them, and
-its views pass their own checks. It gave the figures and the layout
-picture of `full-12`, the same rebuild of release 1.0.1 (commit fb7d65b)
-on another machine, whose databases were byte for byte those of
-`full-11` (release 1.0, tag `v1.0`, commit 3eb816c). One of the
-project's three rule reports still fails: the clock trunk has 504 shapes
-off Metal4 and Metal5 beyond pin access (see Open). So the block is not
-signed off against the statement of work's manufacturability reports,
-although the `signoff` command passes. A change to `flow/back.tcl`
-against the trunk shapes was rebuilt as `full-13`, ended SIGNOFF FAIL on
-one slew, and was withdrawn (see Open); the commits after release 1.0.3
-change only records, this README, the integration notes' section Factor
-reload and the plan's section Accuracy: more exact wording, the reload
-rule's closed-loop run (`accuracy-rule`) in place of an open-loop
-figure, and the first table's figures stated as the limits of the
-model's test, not bounds, with the largest figures of a run of random
-corrections of any size (`accuracy-random`); the rule and the search's
-figures are release 1.0.3's.
-A route-stage change against the trunk shapes was run as `full-15`, ended
-SIGNOFF FAIL on the same slew as full-13, and was withdrawn, so the
-head's flow files are release 1.0.3's.
+**Status.** Release 1.0.4 (tag `v1.0.4`) is commit 5de9160: release
+1.0.3's flow files and layout, with the plan's first accuracy table
+stated as the limits of the model's test, not bounds, beside the largest
+figures of a run of random corrections of any size on random factors
+(run record `accuracy-random`), in the plan's section Accuracy, the
+integration notes' section Factor reload and the drift item under Open.
+`signoff run signoff/qru.toml --release` on commit 5de9160, with the
+build of `full-16`, ends SIGNOFF PASS with 30 checks, the lock and the
+record among them, and `.ci/run` passes on commit 3ab9803, whose files
+differ from 5de9160 only in `runs/runs.rst` (`runs/runs.rst`). Run
+`full-16` is one uninterrupted `make signoff` from an empty `build/` at
+commit 757e5b5 (the same flow files) on a new machine, and ends SIGNOFF
+PASS for `qru` (29 checks, setup +0.040 ns, hold +0.024 ns), DRC and
+LVS among them, with the figures and the layout picture of `full-14`
+(release 1.0.2) and `full-12` (release 1.0.1), each a rebuild on another
+machine; full-12's databases were byte for byte those of `full-11`
+(release 1.0, tag `v1.0`, commit 3eb816c). One of the project's three
+rule reports still fails: the clock trunk has 504 shapes off Metal4 and
+Metal5 beyond pin access (see Open). So the block is not signed off
+against the statement of work's manufacturability reports, although the
+`signoff` command passes. Two changes against the trunk shapes, one to
+`flow/back.tcl` (run `full-13`) and one to the route stage (run
+`full-15`), each ended SIGNOFF FAIL on one slew and were withdrawn (see
+Open), so the head's flow files are release 1.0.1's. The commits after
+release 1.0.4 change only records and this README.
 
 ## Targets and results
 
@@ -55,7 +49,8 @@ SIGNOFF_ARGS=--record` from an empty `build/` at commit 26935ed, without
 a stop (2.27 h of flow stages, sign-off and own checks about 18 min),
 with `signoff run signoff/qru.toml` (signoff 1.6d) and the own checks.
 `full-12` (commit fb7d65b, release 1.0.1, the same flow files, on another
-machine) and `full-11` gave the same figures. The column `full-10` is the clean rebuild of commit
+machine), `full-11` and `full-16` (commit 757e5b5, the same flow files,
+on a third machine) gave the same figures. The column `full-10` is the clean rebuild of commit
 c15b228, without the useful-skew stage `5_5_skew`.
 
 RTL freeze: the RTL is frozen at commit 21fd192, and `rtl/` has not changed
@@ -64,7 +59,7 @@ since. The outline is derived from the first pass's routed cell area of
 4405.92 x 1258.74 um in a die of 4426.08 x 1281.42 um, set in the flow as
 `CELL_AREA`.
 
-| target | specification | full-14 (clean rebuild, release 1.0.2; full-12 the same) | full-10 (clean rebuild) | source |
+| target | specification | full-14 (clean rebuild, release 1.0.2; full-12 and full-16 the same) | full-10 (clean rebuild) | source |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (30 in the release run) | SIGNOFF FAIL: 27 pass, slack fails | `signoff run` |
 | update throughput | at most 256 cycles per update | 227 | 227 | bench `+test=workload`, sign-off bench check |
@@ -91,7 +86,7 @@ since. The outline is derived from the first pass's routed cell area of
 
 ## What is closed and what is open
 
-Closed at release 1.0.3 (commit 1e99223, whose flow files are those of f8b7ebd and of release 1.0.1):
+Closed at release 1.0.4 (commit 5de9160, whose flow files are those of f8b7ebd and of release 1.0.1):
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`) and the integration notes
@@ -130,7 +125,7 @@ Closed at release 1.0.3 (commit 1e99223, whose flow files are those of f8b7ebd a
   stage depends on
   the content of its inputs (`flow/stamp.py`), so a checkout laid anew
   over a kept `build/` redoes nothing.
-- Sign-off: SIGNOFF PASS on `full-14` (and `full-12`), 28 checks with the record written, with setup met at
+- Sign-off: SIGNOFF PASS on `full-14` (and `full-12`; `full-16` with 29), 28 checks with the record written, with setup met at
   every corner (the useful-skew stage delayed 7 capture clock pins) and
   hold met in both modes at every corner.
 - Sign-off's DRC runs the kit's main rule set, as a release of over 10,000
