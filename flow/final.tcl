@@ -17,6 +17,31 @@ foreach obstruction [$block getObstructions] {
 }
 utl::info FLW 90 "$removed reserved-track obstructions removed"
 
+# PORT-REGISTER BLOCKAGES
+# The one-site placement blockages beside each bank port register only
+# kept its padding free through placement and the repair rounds. A site
+# left empty between two cells breaks the kit's rule pSD.b (pSD space
+# 0.31 um) wherever a neighbour's pSD reaches 0.12 um or more past its
+# boundary (sg13g2_buf_2, _buf_8, _a21o_2, _ebufn_2, _slgcp_1,
+# _decap_4 and others), so the blockages go and those sites are filled
+# like every other free site. Fill cells hold Metal1 only on the rails,
+# which the routes keep clear.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set freed 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == $site && [$blockage getInstance] eq "NULL"} {
+        odb::dbBlockage_destroy $blockage
+        incr freed
+    }
+}
+if {$freed == 0} {
+    utl::error FLW 91 "no port-register blockage found"
+}
+utl::info FLW 92 "$freed port-register blockages removed"
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
 # SUPPLIES
 # Filler cells and antenna diodes go in after the last global_connect of
 # the routing stage, so their supply pins are joined here.

@@ -18,10 +18,12 @@ sdc = ["constraints/qru_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The kit's main DRC rules, as a release of over 10,000 cells runs them.
-# With the extra rules as well, the deck took 12,340 s on this die.
+# The kit's main and extra DRC rules (sg13g2_maximal.drc among them, with
+# pSD.b, the pSD space), on the whole die. A release of over 10,000 cells
+# leaves the extra rules out, so only the full sign-off run checks them;
+# they take hours on this die (see the run records).
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
