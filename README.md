@@ -94,7 +94,7 @@ since. The outline is derived from the first pass's routed cell area of
 | coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | the same | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, survivors listed | the same | sign-off mutants |
 | rule reports | trunk on Metal4/Metal5, reserved tracks free, padding | trunk fails: 421 shapes off Metal4/Metal5; tracks and padding pass | trunk fails: 504; tracks and padding pass | own check `scripts/check_rules.py` |
-| views | LEF and Liberty checked against the layout | not built | LEF passes (size, pins, tracks, cover); Liberty at slow and fast pass, 0 of 678 figures off by over 0.01 ns | `make views` |
+| views | LEF and Liberty checked against the layout | LEF passes (size, pins, tracks, cover); Liberty at slow and fast pass, 0 of 678 figures off by over 0.01 ns | LEF passes (size, pins, tracks, cover); Liberty at slow and fast pass, 0 of 678 figures off by over 0.01 ns | `make views` |
 ## What is closed and what is open
 
 Closed at the head (its flow files are commit 4c450f4's; release 1.0.4, commit 5de9160, had those of f8b7ebd and of release 1.0.1):
