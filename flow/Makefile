@@ -35,6 +35,8 @@ export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_FAST_LIB := $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIB := $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 
 # SYNTHESIS
 # Scan flops come in with the flow, and the clock gates only from the RTL.
@@ -366,6 +368,22 @@ $(STAMPS)/5_2_hold_%: FORCE | $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_fast.spe
 $(BUILD)/5_2_route_hold_fast_%.tsv: $(STAMPS)/5_2_hold_%
 	$(call run,$(call hold_view,5_2_route,$*),5_2_hold_fast_$*)
 
+# ELECTRICAL CLOSURE
+# Each stage that routes after a repair (the ECO round, the chain stage and
+# the useful-skew stage) ends with electrical.sh on its routed database:
+# every pin is checked on the extracted wires at slow, typical and fast in
+# both modes against the Liberty's and the SDC's slew, capacitance and
+# fanout limits; what is over is repaired and routed again, and checked
+# again, for up to ELECTRICAL_ROUNDS rounds, after which the stage fails if
+# a pin is still over. Each check runs on ELECTRICAL_THREADS threads, the
+# six side by side.
+export ELECTRICAL_ROUNDS := 3
+export ELECTRICAL_THREADS := 2
+ELECTRICAL_INPUTS := $(FLOW)/electrical.sh $(FLOW)/electrical_check.tcl $(FLOW)/extract.tcl \
+	$(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(SDC_SHIFT) $(TYP_LIB) $(SRAM_TYP_LIB)
+close_electrical = ELECTRICAL_ROUNDS=$(ELECTRICAL_ROUNDS) ELECTRICAL_THREADS=$(ELECTRICAL_THREADS) \
+	bash $(FLOW)/electrical.sh $(1) $(2)
+
 # ECO
 # One round on the routed database, at slow with the routed wires
 # extracted, and hold at fast through the hold views: the clock balance,
@@ -379,12 +397,13 @@ ECO_SETTINGS := ECO_STEP="clock antenna setup hold ports" ECO_PASSES=2 ECO_CORNE
 	ECO_HOLD_VIEWS="5_2_route_hold_fast_func.tsv 5_2_route_hold_fast_shift.tsv" \
 	ECO_SOURCE=5_2_route.odb ECO_SOURCE_SPEF=5_2_route_slow.spef ECO_TARGET=5_3_eco.odb
 ECO_COMMAND := ($(ECO_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl && \
-	$(ECO_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl)
+	$(ECO_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl && \
+	$(call close_electrical,5_3_eco,eco_clock_antenna_setup_hold_ports_slow.spef))
 ECO_INPUTS := $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef \
 	$(BUILD)/5_2_route_hold_fast_func.tsv $(BUILD)/5_2_route_hold_fast_shift.tsv
 
 $(STAMPS)/5_3_eco: FORCE | $(ECO_INPUTS)
-	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/balance.tcl $(FLOW)/trunk.tcl $(BACK),$(ECO_COMMAND))
+	$(call stamp,$(ECO_INPUTS) $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/balance.tcl $(FLOW)/trunk.tcl $(BACK) $(ELECTRICAL_INPUTS),$(ECO_COMMAND))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call run,$(ECO_COMMAND),5_3_eco)
 
@@ -412,11 +431,12 @@ export ECO_REROUTE_NETS := _054089_
 CHAIN_SETTINGS := ECO_STEP=chains ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_SOURCE=5_3_eco.odb \
 	ECO_SOURCE_SPEF=eco_clock_antenna_setup_hold_ports_slow.spef ECO_TARGET=5_4_chains.odb
 CHAIN_COMMAND := ($(CHAIN_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_chains.tcl && \
-	$(CHAIN_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl)
+	$(CHAIN_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl && \
+	$(call close_electrical,5_4_chains,eco_chains_slow.spef))
 
 $(STAMPS)/5_4_chains: FORCE | $(BUILD)/5_3_eco.odb
 	$(call stamp,$(BUILD)/5_3_eco.odb $(BUILD)/eco_clock_antenna_setup_hold_ports_slow.spef \
-		$(FLOW)/eco_chains.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK),$(CHAIN_COMMAND))
+		$(FLOW)/eco_chains.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK) $(ELECTRICAL_INPUTS),$(CHAIN_COMMAND))
 $(BUILD)/5_4_chains.odb: $(STAMPS)/5_4_chains
 	$(call run,$(CHAIN_COMMAND),5_4_chains)
 # The chain stage's route session writes its extraction beside its
@@ -440,12 +460,13 @@ SKEW_SETTINGS := ECO_STEP=skew ECO_CORNERS=slow ECO_CAP_SCALE=1.12 ECO_SOURCE=5_
 	ECO_SOURCE_SPEF=eco_chains_slow.spef ECO_TARGET=5_5_skew.odb \
 	ECO_HOLD_VIEWS="5_4_chains_hold_fast_func.tsv 5_4_chains_hold_fast_shift.tsv"
 SKEW_COMMAND := ($(SKEW_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_skew.tcl && \
-	$(SKEW_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl)
+	$(SKEW_SETTINGS) $(OPENROAD) -no_init -exit $(FLOW)/eco_route.tcl && \
+	$(call close_electrical,5_5_skew,eco_skew_slow.spef))
 SKEW_INPUTS := $(BUILD)/5_4_chains.odb $(BUILD)/eco_chains_slow.spef \
 	$(BUILD)/5_4_chains_hold_fast_func.tsv $(BUILD)/5_4_chains_hold_fast_shift.tsv
 
 $(STAMPS)/5_5_skew: FORCE | $(SKEW_INPUTS)
-	$(call stamp,$(SKEW_INPUTS) $(FLOW)/eco_skew.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK),$(SKEW_COMMAND))
+	$(call stamp,$(SKEW_INPUTS) $(FLOW)/eco_skew.tcl $(FLOW)/eco_route.tcl $(FLOW)/trunk.tcl $(BACK) $(ELECTRICAL_INPUTS),$(SKEW_COMMAND))
 $(BUILD)/5_5_skew.odb: $(STAMPS)/5_5_skew
 	$(call run,$(SKEW_COMMAND),5_5_skew)
 

@@ -7,8 +7,9 @@ source [file join [file dirname [info script]] trunk.tcl]
 # the repairs: clock (the clock balance of balance.tcl), antenna (buffers
 # at macro inputs over the antenna ratio), setup (electrical limits and
 # setup), hold (hold repair, with the fast corner's misses from the hold
-# views) and ports (delay cells at input ports for scan shift), done in
-# that order. The flow runs one round at slow with all of them. A round
+# views), ports (delay cells at input ports for scan shift) and electrical
+# (the pins that electrical.sh found over a limit on the routed wires),
+# done in that order. The flow runs one round at slow with all of them. A round
 # has one corner loaded: with both corners in one session the fast corner
 # gets cfg_clk's slow latency up to its gate, and hold repair then mends
 # misses that neither corner alone has. Only the nets whose pins changed or
@@ -16,7 +17,9 @@ source [file join [file dirname [info script]] trunk.tcl]
 set steps $::env(ECO_STEP)
 set step [join $steps _]
 set corners $::env(ECO_CORNERS)
-set tag [join [concat $steps $corners] _]
+# A closing round of electrical.sh names its reports and extraction by
+# ECO_TAG.
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : [join [concat $steps $corners] _]}]
 open_back_stage $::env(ECO_SOURCE) $corners
 set block [ord::get_db_block]
 # The round's repairs take no sg13g2_buf_1 (ECO_DONT_USE). Run full-7's
@@ -128,7 +131,10 @@ proc electrical_location {pins} {
 # drives the whole net; loads over the slew limit (an SRAM input's is
 # 0.6 ns) get one buffer beside them, ahead of them on their net.
 proc repair_electrical {} {
-    lassign [electrical_violators] drivers loads
+    buffer_electrical {*}[electrical_violators]
+}
+
+proc buffer_electrical {drivers loads} {
     dict for {name driver} $drivers {
         insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_nets -of_objects $driver] \
             -location [electrical_location [list $driver]] -buffer_name drive_buffer -net_name drive_net
@@ -140,6 +146,58 @@ proc repair_electrical {} {
     }
     utl::info FLW 92 "electrical repair on extracted wires: [dict size $drivers] drivers and the slew-limited\
 loads of [dict size $loads] nets buffered"
+}
+
+# ELECTRICAL LIMITS ON ROUTED WIRES (step electrical)
+# The pins of the check views of electrical.sh (ECO_ELECTRICAL_VIEWS), over
+# a limit at some corner in some mode on the routed wires, are buffered as
+# in repair_electrical, and a driver over the fanout limit has its net
+# split by repair_design. A clock net over a limit is not repaired here; it
+# stays in the next check, and the closing loop then fails.
+proc repair_electrical_views {} {
+    set drivers {}
+    set loads {}
+    set fanout 0
+    set clock {}
+    foreach file $::env(ECO_ELECTRICAL_VIEWS) {
+        set channel [open [file join $::env(BUILD) $file]]
+        gets $channel header
+        if {$header ne "corner\tmode\tkind\tpin\tlimit\tvalue\tslack"} {
+            utl::error FLW 123 "electrical view $file has the header '$header'"
+        }
+        while {[gets $channel line] >= 0} {
+            lassign [split $line \t] corner mode kind name
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {[llength $pin] != 1} {
+                utl::error FLW 124 "pin $name of the electrical view $file is not one pin"
+            }
+            set net [get_nets -of_objects $pin]
+            if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                dict set clock [get_full_name $pin] 1
+                continue
+            }
+            if {$kind eq "fanout"} {
+                incr fanout
+            } elseif {[get_property $pin direction] eq "output"} {
+                dict set drivers [get_full_name $pin] $pin
+            } else {
+                dict set loads [get_full_name $net] [get_full_name $pin] $pin
+            }
+        }
+        close $channel
+    }
+    if {[dict size $clock]} {
+        utl::warn FLW 125 "[dict size $clock] clock pins over a limit are not repaired: [lrange [dict keys $clock] 0 9]"
+    }
+    buffer_electrical $drivers $loads
+    if {$fanout} {
+        repair_data_nets -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    }
+    utl::info FLW 126 "electrical views: [dict size $drivers] drivers and the loads of [dict size $loads] nets\
+buffered, $fanout fanout violations given to repair_design"
 }
 
 proc repair_setup {} {
@@ -408,6 +466,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     if {$pass == 1 && "ports" in $steps} {
         delay_ports
+    }
+    if {"electrical" in $steps} {
+        repair_electrical_views
     }
     # The setup and hold repairs can leave a net over the fanout limit
     # (run full-5's closing round: fanout53031 at 9 loads), so each pass

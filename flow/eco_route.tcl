@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] back.tcl]
 # The detailed route of the ECO round's database after its trunk route.
 set steps $::env(ECO_STEP)
 set corners $::env(ECO_CORNERS)
-set tag [join [concat $steps $corners] _]
+# A closing round of electrical.sh names its reports and extraction by
+# ECO_TAG.
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : [join [concat $steps $corners] _]}]
 open_back_stage [file rootname $::env(ECO_TARGET)]_trunk.odb $corners
 set_thread_count $::env(ROUTE_THREADS)
 set route_args [list \
