@@ -60,7 +60,7 @@ since. The outline is derived from the first pass's routed cell area of
 | die area | at most 5,672,000 um2 | 5,671,667 um2 | the same | sign-off goals |
 | utilisation | 52% of the routed design | 51.11% | 51.11% | sign-off placement |
 | routing | no overflow, no DRC | passed (6 of 6 items); figures not read at this commit | no overflow; router violations 0; routing check clean, no open | sign-off routing |
-| LVS | clean | running at this commit | clean | sign-off lvs |
+| LVS | clean | clean (the SRAMs as the kit's black boxes) | clean | sign-off lvs |
 | DRC | clean | running at this commit | main rules clean; extra rules not run (the same empty sites as full-17's baseline) | sign-off drc |
 | antenna | none over the kit's ratio | none | none | sign-off antenna |
 | electrical | Liberty limits | none over at any corner, in both modes; worst slew `u_bank_3.u_sram.u_macro/A_DIN[39]` 0.5783 ns at slow (at most 0.5952) | none over | sign-off electrical |
