@@ -17,7 +17,7 @@ odd banks along the south edge in MX, the corridor between banks 2/3 and
 1.0.4 (runs `full-11`, `full-12`, `full-14` and `full-16`, whose pictures
 are byte for byte the same) is `runs/full11.png`.
 
-**Status.** The head is not yet signed off: at this commit the sign-off of its clean rebuild `full-19` has passed every check that has ended, electrical among them (no pin over a slew, capacitance or fanout limit at any corner, in both modes), and its DRC with the kit's main and extra rules is still running (`runs/runs.rst`, full-19). No release was made from the head; release 1.0.4
+**Status.** The head is signed off: its clean rebuild `full-19` ends SIGNOFF PASS (28 checks), with DRC of the kit's main and extra rules clean on the whole die and no pin over a slew, capacitance or fanout limit at any corner, in both modes (`runs/runs.rst`, full-19). No release was made from the head; release 1.0.4
 (tag `v1.0.4`, commit 5de9160) is the last release. Its flow files leave
 the 1,024 sites beside the bank port registers empty, and the kit's
 extra rule pSD.b (pSD space at least 0.31 um) fails at 21 of them on a
@@ -48,24 +48,24 @@ since. The outline is derived from the first pass's routed cell area of
 
 | target | specification | full-19 (head) | full-14 (releases 1.0.1 to 1.0.4) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | not finished at this commit: every check that has ended passed; DRC running | SIGNOFF PASS, 28 checks (30 in the release runs) | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (30 in the release runs) | `signoff run` |
 | update throughput | at most 256 cycles per update | 227 | 227 | bench `+test=workload`, sign-off bench check |
 | read-rotate-write loop | at most 8 cycles | 7 on the final netlist | 7 | own check `scripts/loop_cycles.sh` |
-| core clock | 115 MHz at slow, 1.08 V, 125 C | sign-off slack passed (42 of 42 items); its figures are not read at this commit; +0.040 ns at slow on the flow's own extraction of `5_5_skew` | setup +0.040 ns at slow (+1.011 at typical, +1.158 at fast) | sign-off slack |
-| hold | met at every corner | sign-off slack passed in both modes at every corner; figure not read at this commit | worst +0.024 ns | sign-off slack |
+| core clock | 115 MHz at slow, 1.08 V, 125 C | setup +0.040 ns at slow (+1.011 at typical, +1.158 at fast) | setup +0.040 ns at slow (+1.011 at typical, +1.158 at fast) | sign-off slack |
+| hold | met at every corner | met in both modes at slow, typical and fast; worst +0.024 ns | worst +0.024 ns | sign-off slack |
 | skew within core_clk | at most 0.6 ns | 0.348 ns at slow, 0.167 fast, 0.223 typical | 0.348 ns at slow, 0.167 fast, 0.223 typical | own check |
-| clock pin slew | at most 150 ps at typical | passed; figure not read at this commit | 133.4 ps | sign-off clocks check |
-| port skew | at most 0.5 ns | passed; figure not read at this commit | 0.170 ns | sign-off clocks check |
-| cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis, (count not read at this commit) in the final layout | 74,375; 107,152 | sign-off |
+| clock pin slew | at most 150 ps at typical | 133.4 ps | 133.4 ps | sign-off clocks check |
+| port skew | at most 0.5 ns | 0.170 ns | 0.170 ns | sign-off clocks check |
+| cells | 75,000 planned at synthesis (the plan's section Size) | 74,375 after synthesis, 107,152 in the final layout | 74,375; 107,152 | sign-off |
 | die area | at most 5,672,000 um2 | 5,671,667 um2 | the same | sign-off goals |
 | utilisation | 52% of the routed design | 51.11% | 51.11% | sign-off placement |
-| routing | no overflow, no DRC | passed (6 of 6 items); figures not read at this commit | no overflow; router violations 0; routing check clean, no open | sign-off routing |
+| routing | no overflow, no DRC | no overflow; router violations 0; routing check clean, no open | no overflow; router violations 0; routing check clean, no open | sign-off routing |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | clean | sign-off lvs |
-| DRC | clean | running at this commit | main rules clean; extra rules not run (the same empty sites as full-17's baseline) | sign-off drc |
+| DRC | clean | clean, the kit's main and extra rules, 862 rules, 10,844 s (density not checked) | main rules clean; extra rules not run (the same empty sites as full-17's baseline) | sign-off drc |
 | antenna | none over the kit's ratio | none | none | sign-off antenna |
 | electrical | Liberty limits | none over at any corner, in both modes; worst slew `u_bank_3.u_sram.u_macro/A_DIN[39]` 0.5783 ns at slow (at most 0.5952) | none over | sign-off electrical |
-| IR drop | 3% of the supply | passed (2 of 2 items); figure not read at this commit | 0.169% (VSS; VDD 0.164%) | sign-off ir |
-| power | | passed (3 of 3 items); figure not read at this commit | 65.05 mW | sign-off power |
+| IR drop | 3% of the supply | 0.169% | 0.169% (VSS; VDD 0.164%) | sign-off ir |
+| power | | 65.05 mW on the workload | 65.05 mW | sign-off power |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | the same | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, survivors listed | the same | sign-off mutants |
 | rule reports | trunk on Metal4/Metal5, reserved tracks free, padding | trunk fails: 504 shapes off Metal4/Metal5; tracks and padding pass | trunk fails: 504; tracks and padding pass | own check `scripts/check_rules.py` |
@@ -123,12 +123,12 @@ Closed at the head (its flow files are commit 87ec444's; release 1.0.4, commit 5
   at the same path over a kept `build/` redoes nothing; the stamps hold
   absolute paths, so a clone at another path with a copy of `build/`
   redoes every stage.
-- Sign-off of the head's flow: electrical passes on `full-19` (no pin over a slew, capacitance or fanout limit at slow, typical or fast, in both modes; worst slew 0.5783 ns at bank 3's `A_DIN[39]` against 0.5952 ns), as do the other checks that had ended at this commit; its DRC was still running (see Open).
+- Sign-off of the head's flow: SIGNOFF PASS on `full-19`, 28 checks with the record written, setup met at every corner and hold in both modes at every corner, DRC of the kit's main and extra rules clean, and every slew, capacitance and fanout limit met (worst slew 0.5783 ns at bank 3's `A_DIN[39]` against 0.5952 ns).
 - Sign-off of release 1.0.4's flow: SIGNOFF PASS on `full-14` (and
   `full-12`; `full-16` with 29), 28 checks with the record written, with
   DRC of the kit's main rules only.
 - Sign-off's DRC runs the kit's main and extra rules on the whole die
-  (`[decks] extra_rules = true`): 862 rules, clean on `full-17` in 5,676 s; on the head's `full-19` not finished at this commit. A release run of over
+  (`[decks] extra_rules = true`): 862 rules, clean on the head's `full-19` in 10,844 s. A release run of over
   10,000 cells leaves the extra rules out, so the full `make signoff` is
   the run that checks them. The kit's density rules are not run.
 - The hand-off views (`make views`): LEF abstract with the reserved tracks
@@ -145,12 +145,9 @@ Closed at the head (its flow files are commit 87ec444's; release 1.0.4, commit 5
 
 Open (the trunk row with its figures in `signoff/pending`):
 
-- Sign-off of the head: the DRC of `full-19` (the kit's main and extra
-  rules) had not finished at this commit, so the head is not signed off.
-
 - Clock trunk rule report: 504 trunk shapes off Metal4 and Metal5 beyond
   pin access on the head's `full-19` (as on `full-14`, `full-16`,
-  `full-12` and `full-11`; 421 on `full-17` and `full-13`, full-9 820,
+  `full-12`, `full-11` and `full-10`; 421 on `full-17` and `full-13`, full-9 820,
   full-5 6,465). Of full-14's, 317 lie on the 12 trunk nets that the route
   stage's antenna round ripped up: they keep their own wires without
   guides, so the router could not route them again on their own layers,
@@ -212,7 +209,7 @@ Open (the trunk row with its figures in `signoff/pending`):
   flow gives that layout too. Where the two first part was not looked
   for, as no database of full-16 is kept. `full-19`, a clean rebuild of
   the head's flow on a machine of the same kind, gave the releases'
-  layout again, with the final stage's fill (cell area 1.6337 mm2, utilisation 0.5111, skew 0.3480 ns at slow and 504 trunk shapes, as `full-14`'s).
+  layout again, with the final stage's fill (cell area 1.6337 mm2, utilisation 0.5111, setup +0.040457 ns, skew 0.3480 ns at slow and 504 trunk shapes, as `full-14`'s).
 
 ## Use
 
